@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed twice from the requirements and the plan alone, by working
+concrete cases through it. Each row gives the failing case that was shown, its
+severity, the fix now in the plan and the test or run that covers it. Bench runs are
+named by their case (``tests/cases/NAME``). No requirement was eased.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - LTE PRS at 6 RB needs ``c(208)`` for RE 0 of every symbol, but the generator
+       started each symbol at step 1,600. NR indexes from point A and has the same gap.
+     - high
+     - ``seq_offset`` in each context; x1 and x2 advanced by jump matrices, one
+       symbol ahead, so no stall inside a slot.
+     - bench ``lte`` (6, 15, 25 RB) and ``nr`` (comb 2 to 12, large start PRB)
+   * - R2
+     - A reset after symbol 1 of a slot left partial sums in the combine buffer, and
+       the next slot added to them. At power-up every word is unknown.
+     - high
+     - After every reset all eight combine-buffer banks are zeroed before
+       ``re_tready`` rises. Windows start empty, so the accumulator needs no pass
+       (row A1).
+     - bench ``reset``, with a beat offered in the first cycle ``re_tready`` allows
+   * - R3
+     - After column 2 both lanes need a rotation in the same cycle, 764 rotations in
+       512 cycles, which one multiplier cannot give.
+     - high
+     - Two complex multipliers and two ROM reads at each of the four positions.
+     - bench ``random`` and ``extremes`` (impulse and random profiles); first
+       synthesis count
+   * - R4
+     - With a registered ``res_tready`` a word taken at edge 1 is still on the pins
+       at edge 2 and is taken twice.
+     - high
+     - ``res_tready`` drives the output registers' load enable directly (334 ps).
+     - bench runs with ready high, toggling and random, with duplicate and
+       stability assertions; port budget in sign-off timing
+   * - R5
+     - One register copy per column or bank still drives hundreds of loads, and a
+       buffered 650-load tree settles in 150 ps, so placed timing never shows it.
+     - high
+     - Copies from the real load count, ``ceil(loads/24)``, kept through synthesis;
+       cloning by load count after placement.
+     - per-register fanout report on the routed database
+   * - R6
+     - A saturated lower-lane sample negated by column 1 or rotated by -j needs 17
+       bits and wraps in the packed buffer word.
+     - medium
+     - Negation and trivial rotations are folded into the next column's add or
+       subtract selection.
+     - bench ``extremes``
+   * - R7
+     - With registered read data and write data, a write falls on the edge of the
+       next read, and the latency table undercounted.
+     - medium
+     - Write data driven from the add and saturate directly; the bank is bits 7:6
+       of the window offset; same-word bypass; latency recounted as 32 of 36.
+     - bench ``windows`` (starts 1 and 383); bank conflict assertion; latency report
+   * - R8
+     - The plan assumed 600 ps of logic a cycle and a loose M8 pitch.
+     - low
+     - 560 ps of logic; M8 crossing positions stated in :doc:`integration` (row S4).
+     - placed slack at the slow corner; sign-off ``ir`` with those sources
+   * - R9
+     - Clock gates closed during reset leave gated control registers unreset, so a
+       false report can leave after reset.
+     - high
+     - The reset is ORed into every gate enable; the minimum reset length counts
+       the gate.
+     - four-state simulation with the minimum reset and no traffic; gate-level
+       simulation from all ones
+   * - R10
+     - With ``scan_en`` held at 1 in the flow, chain hops behind clock gates are
+       unclocked there and get no hold repair.
+     - medium
+     - The flow's constraints leave ``scan_en`` free; only sign-off holds it.
+     - ``check_setup`` in the flow; sign-off ``shift`` hold at the fast corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - TRP A (window start 255) and TRP B (window start 0) back to back put updates
+       two cycles apart into bank 0, so A's write meets B's read on the single port.
+       One TRP at window start 383 meets the same case after one idle cycle.
+     - high
+     - The later read goes ahead; the earlier update's word is held one cycle, written
+       on the next edge and forwarded to any read of that word meanwhile.
+     - bench ``windows``; exhaustive unit check of every pair of window starts and
+       gaps of 0 to 3 cycles; single-port conflict assertion
+   * - S2
+     - A readout followed by a start for the same TRP: the start cleared the window
+       before the readout read it, and bins still in the transform joined the new
+       measurement.
+     - high
+     - A readout stalls the stream until every earlier profile is accumulated and
+       the window is read. A start with ``clear`` only marks the window; the next
+       profile of the TRP overwrites it.
+     - bench ``order``
+   * - S3
+     - A context packet after a slot's last RE changed the shift and window of that
+       slot while it was still being drained, and the settings of a waiting readout.
+     - high
+     - A slot takes its context at its first RE beat and carries shift and window
+       with the profile. A readout reads the detector settings when it runs, and
+       nothing behind it in the stream can change them first.
+     - bench ``order``
+   * - S4
+     - A pitch rule alone allows M8 lines to miss the block or to cross it near one
+       long edge, with about four times the strap drop.
+     - medium
+     - :doc:`integration` fixes the crossing positions of each supply with a
+       tolerance, and the drop is analysed at the worst permitted offset.
+     - sign-off ``ir`` with sources at the worst offset
+
+Changes to the plan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - A1
+     - Zeroing the accumulator after reset (256 cycles) and at every start would
+       stall the stream, and a zeroing pass at a start would race profiles in flight.
+     - medium
+     - Each TRP has a flag, set at reset and at a start with ``clear``, which makes
+       the TRP's next profile write its bins instead of adding. The accumulator has no
+       zeroing pass, and an empty window reports zeros.
+     - bench ``windows`` (early readout), ``order`` and ``reset``
