@@ -176,6 +176,10 @@ otherwise:
 - Two neighbouring entries have different offsets, so that a subcarrier is not
   updated by two symbols fewer than 12 cycles apart.
 - Every entry's offset is below ``comb`` and ``frame_slots`` is at least 1.
+- The ``slot`` field of a start is below ``frame_slots`` of its TRP, and
+  ``frame_slots`` does not change while the TRP's slots run.
+- Packets arrive only between symbols. A start, readout or context packet never
+  falls between two RE beats of one symbol.
 
 Start
 ~~~~~
@@ -196,7 +200,9 @@ Start
      - ``slot``
      - slot number of the next slot (the subframe number for LTE)
 
-RE beats after a start belong to slots of that TRP until the next start. RE beats
+RE beats after a start belong to slots of that TRP until the next start. Profiles
+of slots accepted before a start with ``clear`` belong to the old measurement: they
+do not count in the new profile count and do not end the window's empty state. RE beats
 that arrive before the first start after reset are accepted and discarded.
 
 Readout

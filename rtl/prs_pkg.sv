@@ -35,13 +35,15 @@ package prs_pkg;
     logic [9:0]  subcarriers;               // 24 to 512, a multiple of 2*comb
     logic [11:0] seq_offset;                // QPSK symbols skipped at the start of each symbol
     logic [9:0]  window_start;
-    logic [3:0]  shift;                     // input shift of the transform, 0 to 8
+    logic [3:0]  shift;                     // input shift of the transform, 0 to 15
     logic [7:0]  frame_slots;               // slot count wraps here
     logic [6:0]  noise_word;                // first of the 32 words holding the noise bins
     logic [7:0]  factor;                    // unsigned 4.4 threshold factor
     logic [SYMBOLS_MAX*4-1:0] symbol_index; // l of each symbol, 0 to 13
     logic [SYMBOLS_MAX*4-1:0] symbol_comb;  // RE offset of each symbol, below comb
   } context_t;
+
+  parameter int CONTEXT_BITS = 176;         // width of context_t
 
   // FIXED-LATENCY PATH, in cycles
   parameter int DELAY_LINE_CYCLES = 511;    // sum of the commutator buffers
