@@ -154,3 +154,11 @@ Changes to the plan
        the TRP's next profile write its bins instead of adding. The accumulator has no
        zeroing pass, and an empty window reports zeros.
      - bench ``windows`` (early readout), ``order`` and ``reset``
+   * - A2
+     - The plan's chain of one fixed matrix per offset bit, computed one symbol
+       ahead, costs about 5,000 cells and a second symbol of look-ahead for 6-cycle
+       symbols.
+     - low
+     - The jump polynomial is computed once per context or start (9 cycles of stall,
+       allowed up to 16), and each symbol's state is one product with it.
+     - front-end unit runs against a bit-serial generator; bench ``lte`` and ``nr``

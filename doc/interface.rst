@@ -223,8 +223,9 @@ symbol's entry. A symbol must carry exactly ``subcarriers/comb`` REs.
 A slot takes the context of its TRP as it stands when its first RE beat is
 accepted, and keeps it until its profile has been accumulated. A context packet
 therefore changes only later slots, even for its own TRP. The slot number of the
-slot is the ``slot`` field of the last start, incremented by one for every later
-slot of that run and wrapped to 0 at ``frame_slots``.
+slot is the ``slot`` field of the last start for the first slot of a run. A later
+slot of the run takes the number of the slot before it plus one, or 0 where that sum
+reaches the ``frame_slots`` of the context that the later slot takes.
 
 A slot closes after its N-th symbol. A start or readout beat that arrives inside a
 slot closes it early, and its profile is formed from the symbols received. Every
@@ -324,8 +325,8 @@ idle with ``res_tvalid`` low, and ``re_tready`` low.
 
 The SRAMs keep their contents through a reset. After ``rst_n`` is sampled high,
 every word of the combine buffer is written with zero, which takes 128 cycles, and
-``re_tready`` rises at the latest 140 cycles after the first rising edge that
-samples ``rst_n`` high. A beat offered in the first cycle that ``re_tready`` is high
+``re_tready`` is high 131 cycles after the first rising edge that samples ``rst_n``
+high (no later than 140 cycles is the guaranteed figure). A beat offered in the first cycle that ``re_tready`` is high
 is taken. The accumulator needs no initialization, because every window starts
 empty after reset and its first profile is written without reading the old contents.
 
