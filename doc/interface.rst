@@ -242,7 +242,9 @@ the window, then reads the window of the named TRP and sends a report of four wo
 While it waits and reads, ``re_tready`` stays low, so no later slot or
 packet can change the window or the settings before they are read. The detector
 settings (``noise_word`` and ``factor``) are those of the context when the window
-is read. If the previous report has not left yet, the readout also waits for it.
+is read. If the previous report has not left yet, the readout also waits for it. The
+window is read in 182 cycles, and ``res_tvalid`` rises 2 cycles after that. With
+every bin of the window at zero, ``peak`` is 0 with the value 0.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +330,8 @@ every word of the combine buffer is written with zero, which takes 128 cycles, a
 ``re_tready`` is high 131 cycles after the first rising edge that samples ``rst_n``
 high (no later than 140 cycles is the guaranteed figure). A beat offered in the first cycle that ``re_tready`` is high
 is taken. The accumulator needs no initialization, because every window starts
-empty after reset and its first profile is written without reading the old contents.
+empty after reset and its first profile replaces every bin without using the old
+values.
 
 Requests on one resource
 ------------------------
