@@ -64,7 +64,8 @@
       "+case=reset +ready=random +seed=3",
       "+case=reset +ready=high",
       "+case=random +ready=toggle",
-      "+case=random +ready=random +seed=7"
+      "+case=random +ready=random +seed=7",
+      "+case=order +ready=toggle"
     ]
   },
   "spec": "doc/interface.rst",

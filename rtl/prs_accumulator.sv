@@ -315,10 +315,12 @@ module prs_accumulator (
   end
 
   // PORT CHECKS
-  assert property (@(posedge gated_clk) disable iff (rst)
+  // The checks wait for a known low reset, because the four-state simulator starts
+  // the reset tree unknown.
+  assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     (bank_hold & (bank_read | bank_write)) == '0);
 
-  assert property (@(posedge gated_clk) disable iff (rst)
+  assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     read_request |-> !(update_valid | address_update | fetch_update | add_update));
 
 endmodule
