@@ -1,0 +1,27 @@
+# TOOL COMMANDS
+# Included by flow/flow.mk. Paths count from the repository root, where make runs.
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+POPPY := poppy
+
+# Synthesis: $(call synth_run,OUT_DIR,TOP,FILES,SDC)
+synth_run = SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(GATESYN) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# Layout stage: $(call pnr_run,SCRIPT,LOG). The stage scripts take their files from the
+# environment (flow/flow.mk) and call the hooks here for laypnr's own commands.
+pnr_run = FLOW_HOOKS=$(TOOLS_DIR)/hooks PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null \
+	|| { grep -E '^(Error|FAIL)|ERROR' $(2) | tail -20; exit 1; }
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
