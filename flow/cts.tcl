@@ -1,0 +1,129 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/load.tcl
+read_db $build/3_place.odb
+read_sdc $sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+flow_hook constraints
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well before the flops. Their
+# clock pins leave the tree while it is built. Each macro then gets a leaf buffer of its own,
+# beside the leaf buffer nearest to it in the same clock branch and fed from the same net, so
+# that it is clocked with its neighbouring flops without loading their leaf.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    set root ""
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set root [[$iterm getNet] getName]
+        lappend pins $iterm
+        $iterm disconnect
+    }
+    if {[llength $pins]} { lappend macro_clocks [list $inst $root $pins] }
+}
+puts "Clock: [llength $macro_clocks] macros held out of the tree"
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
+
+proc leaf_nets {net} {
+    set leaves {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend leaves {*}[leaf_nets [$out getNet]]
+                }
+            }
+        } elseif {[string match SDF* $master]} {
+            incr flops
+        }
+    }
+    if {$flops} { lappend leaves $net }
+    return $leaves
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach entry $macro_clocks {
+    lassign $entry inst root_name pins
+    set root [$block findNet $root_name]
+    lassign [centre [[lindex $pins 0] getBBox]] x y
+    set nearest ""
+    set nearest_distance inf
+    foreach leaf [leaf_nets $root] {
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [centre [[$driver getInst] getBBox]] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest [$driver getInst]
+                set nearest_distance $distance
+            }
+        }
+    }
+    set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    if {$nearest eq ""} {
+        set feed $root
+        set master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+    } else {
+        set feed [[$nearest findITerm A] getNet]
+        set master [$nearest getMaster]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# TIMING REPAIR BEHIND THE TREE
+# Port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+repair_timing -setup
+source $::env(FLOW_DIR)/limit_slvt.tcl
+
+# Copies join their source's leaf of the tree.
+source $::env(FLOW_DIR)/clone_registers.tcl
+estimate_parasitics -placement
+repair_design
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -clock clk
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_design_area
+source $::env(FLOW_DIR)/report_vt.tcl
+
+write_db $build/4_cts.odb

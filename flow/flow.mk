@@ -1,0 +1,75 @@
+# LAYOUT FLOW
+# Included from the top Makefile. Each stage runs again only when the content of its inputs
+# changes: a stamp file holds their SHA-256 sums and is rewritten only when a sum differs.
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_ROOT)/tools/tools.mk
+
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_TOP ?= centaury_prs
+FLOW_RTL ?= $(FLOW_ROOT)/rtl/prs_pkg.sv $(filter-out %/prs_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_SDC ?= $(FLOW_ROOT)/constraints/flow.sdc
+FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/report_vt.tcl $(FLOW_DIR)/limit_slvt.tcl $(FLOW_DIR)/report_fanout.tcl $(wildcard $(TOOLS_DIR)/hooks/*.tcl) $(FLOW_SDC)
+
+export FLOW_BUILD FLOW_DIR FLOW_SDC FLOW_TOP
+
+.PHONY: synth floorplan place cts route final flow_check FORCE
+FORCE:
+
+synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+floorplan: $(FLOW_BUILD)/2_3_scan.odb
+place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+
+$(FLOW_BUILD) $(FLOW_BUILD)/synth $(FLOW_BUILD)/final:
+	mkdir -p $@
+
+# STAMPS
+# $(call stamp,NAME,FILES): build/flow/NAME.sum lists the sums of FILES.
+define stamp
+$(FLOW_BUILD)/$(1).sum: $(2) FORCE | $(FLOW_BUILD)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk))
+$(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth.sum | $(FLOW_BUILD)/synth
+	$(call synth_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_RTL),$(FLOW_SDC))
+
+# MACRO VIEWS
+# The kit's fakeregfile_128x64 abstract runs its M4 supply bars to 24 nm from the signal pins,
+# closer than M4 spacing allows, so every pin level with a bar is a router violation. The run-time
+# copy starts the bars 96 nm in, as the kit's 64x64 and 32x46 abstracts do.
+$(FLOW_BUILD)/views/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef | $(FLOW_BUILD)
+	mkdir -p $(dir $@)
+	sed 's/RECT 0.048 \([0-9.]*\) 8.312 /RECT 0.096 \1 8.264 /' $< > $@
+
+# LAYOUT STAGES
+# $(call layout,NAME,INPUT,OUTPUT): flow/NAME.tcl reads INPUT and writes OUTPUT.
+define layout
+$(eval $(call stamp,$(1),$(FLOW_DIR)/$(1).tcl $(FLOW_COMMON) $(2)))
+$(3): $(FLOW_BUILD)/$(1).sum
+	$$(call pnr_run,$(FLOW_DIR)/$(1).tcl,$(FLOW_BUILD)/$(1).log)
+endef
+
+$(eval $(call layout,floorplan,$(FLOW_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/views/fakeregfile_128x64.lef,$(FLOW_BUILD)/2_1_floorplan.odb))
+$(eval $(call layout,pdn,$(FLOW_BUILD)/2_1_floorplan.odb,$(FLOW_BUILD)/2_2_pdn.odb))
+$(eval $(call layout,scan_swap,$(FLOW_BUILD)/2_2_pdn.odb,$(FLOW_BUILD)/2_3_scan.odb))
+$(eval $(call layout,global_place,$(FLOW_BUILD)/2_3_scan.odb,$(FLOW_BUILD)/3_1_global.odb))
+$(eval $(call layout,scan_stitch,$(FLOW_BUILD)/3_1_global.odb,$(FLOW_BUILD)/3_2_stitch.odb))
+$(eval $(call layout,place,$(FLOW_BUILD)/3_2_stitch.odb $(FLOW_DIR)/clone_registers.tcl,$(FLOW_BUILD)/3_place.odb))
+$(eval $(call layout,cts,$(FLOW_BUILD)/3_place.odb,$(FLOW_BUILD)/4_cts.odb))
+$(eval $(call layout,global_route,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/5_1_global_route.odb))
+$(eval $(call layout,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/5_route.odb))
+$(eval $(call layout,fill,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/6_1_fill.odb))
+$(eval $(call layout,eco,$(FLOW_BUILD)/6_1_fill.odb,$(FLOW_BUILD)/6_2_eco.odb))
+$(eval $(call layout,final,$(FLOW_BUILD)/6_2_eco.odb,$(FLOW_BUILD)/final/$(FLOW_TOP).gds))
+$(FLOW_BUILD)/final/$(FLOW_TOP).gds: | $(FLOW_BUILD)/final
+
+# CHECK
+flow_check: $(FLOW_BUILD)/3_place.odb
+	$(call pnr_run,$(FLOW_DIR)/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan.log)

@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/load.tcl
+read_db $build/2_1_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6, and M7 straps that are the block's supply pins, for
+# the modem's M8 and M9 grid to land on. M6 to M7 cuts stand 80 nm apart, because pdngen's
+# default pitch breaks the deck's V6 spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+
+# MACRO GRID
+# The macros' supply pins are M4 bars across their width; the core's M5 straps pass over them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/2_2_pdn.odb

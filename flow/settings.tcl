@@ -1,0 +1,66 @@
+# FILES
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+set top $::env(FLOW_TOP)
+set sdc $::env(FLOW_SDC)
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64}
+set macro_lefs [list $build/views/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef \
+    $platform/lef/fakeregfile_32x46.lef $platform/lef/fakeram_256x64.lef]
+
+# LIBRARIES
+# Both corners hold all three flavours. The macros have a typical view only, which the SDC derates.
+proc corner_libraries {corner} {
+    global platform macro_masters
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        lappend files \
+            $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach macro $macro_masters { lappend files $platform/lib/NLDM/$macro.lib }
+    return $files
+}
+
+# CELLS
+# As in synthesis, but the scan flops are free once swapped in, and hold repair may use the HB
+# delay cells at the macro inputs. SLVT is held under its cap by limit_slvt.tcl after each setup
+# repair, with 2% in hand for the cells that later stages add.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG* DFFHQN* DFFLQN*}
+set slvt_share 0.33
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set tap_cell TAPCELL_ASAP7_75t_R
+# Each flavour needs fillers of its own implant.
+set fill_cells [concat {*}[lmap vt {L R SL} {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat ${cell}_ASAP7_75t_$vt }
+}]]
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_utilization 0.62
+set core_aspect 4.0                 ;# length over height
+set core_margin 1.08
+set tap_distance 25
+set macro_halo 2.0
+set pin_layer M4
+
+# PLACEMENT
+set place_density 0.72
+set scan_chains 16
+
+# CLOCK TREE
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set hold_margin 5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4

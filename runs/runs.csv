@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place-01,cb6ed26,place,-65.1,-1791.2,,,,17899,69758
+place-02,cb6ed26,place,-27.2,-553.9,,,,17982,69758
+place-03,cb6ed26,place,-60.7,-6077.4,,,,18061,69758
+place-04,cb6ed26,place,13.7,0.0,,,,18046,69758
+place-05,cb6ed26,place,29.2,0.0,,,,18195,69832
+route-01,cb6ed26,detail_route,12.6,0.0,5.2,5,3349,18897,69832
+flow-01,b6379ad,final,11.0,0.0,7.2,3,0,19098,70699
+flow-02,aba6f3e,final,12.6,0.0,7.2,10,0,19109,70699
+flow-03,aba6f3e,final,17.4,0.0,7.3,5,0,19086,70699
