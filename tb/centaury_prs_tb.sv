@@ -198,6 +198,8 @@ module centaury_prs_tb;
     int          hold;
     int          releases_seen;
     logic        ready;
+    bit          asleep;                         // reset along with the design
+    int          wake;
 
     if (!$value$plusargs("ready=%s", mode)) begin
       mode = "high";
@@ -215,6 +217,8 @@ module centaury_prs_tb;
     hold = 0;
     releases_seen = 0;
     ready = 1'b0;
+    asleep = 1'b0;
+    wake = 0;
 
     forever begin
       @(negedge clk);
@@ -238,6 +242,23 @@ module centaury_prs_tb;
           end
         end
       endcase
+
+      // With +ready=high the sink is reset along with the design. It takes nothing from the
+      // first edge that samples rst_n low until the first word after the reset has waited
+      // two cycles, because a ready sink reloads the result register while it is idle and
+      // would hide any bit of a cut-off report that the register still holds.
+      if (mode == "high") begin
+        if (low_edges > 0) begin
+          asleep = 1'b1;
+          wake = 2;
+        end else if (asleep && res_tvalid === 1'b1) begin
+          wake--;
+          asleep = wake > 0;
+        end
+        if (asleep) begin
+          ready = 1'b0;
+        end
+      end
 
       if (releases != releases_seen) begin
         releases_seen = releases;

@@ -265,6 +265,30 @@ def test_discard_snapshot_and_slot_numbers():
     assert other.engine.reports == plain.engine.reports
 
 
+def test_context_inside_slot():
+    # A context that changes every field between two symbols acts only from the next slot
+    lte = gen_cases.lte_context(n_id=101, resource_blocks=6, window_start=0, shift=1, noise_word=10, factor=32)
+    nr = gen_cases.nr_context(n_id=3000, comb=4, symbols=4, first_symbol=8, comb_offset=2, subcarriers=96,
+                              start_prb=3, window_start=0, shift=1, frame_slots=lte.frame_slots, noise_word=10,
+                              factor=32)
+    reports = []
+    for inside in (True, False):
+        stream = gen_cases.Stream()
+        stream.context(0, lte)
+        stream.start(0, slot=1, clear=True)
+        signal = channel(5)
+        stream.slot(signal, symbols=3)
+        if inside:
+            stream.context(0, nr)
+        stream.slot(signal)
+        if not inside:
+            stream.context(0, nr)
+        stream.slot(signal)
+        stream.readout(0)
+        reports.append(stream.engine.reports)
+    assert reports[0] == reports[1]
+
+
 def test_clear_and_early_close():
     stream = gen_cases.Stream()
     stream.context(0, small_context())

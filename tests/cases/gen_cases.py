@@ -133,16 +133,18 @@ class Stream:
     def symbol_res(self, channel):
         return synthesize(*self.next_symbol(), channel)
 
-    def beats(self, re_i, re_q, gap=0, count=None, last=True):
+    def beats(self, re_i, re_q, gap=0, count=None, last=True, stalls=None):
+        """RE beats of one symbol, where stalls gives the gap before some of the later beats."""
         total = len(re_i) // 2
         count = total if count is None else count
+        stalls = stalls or {}
         for beat in range(count):
             word = model.re_word((re_i[2 * beat], re_q[2 * beat]), (re_i[2 * beat + 1], re_q[2 * beat + 1]))
-            self.add(Item(word, KIND_RE, last and beat == total - 1, gap if beat == 0 else 0))
+            self.add(Item(word, KIND_RE, last and beat == total - 1, gap if beat == 0 else stalls.get(beat, 0)))
 
-    def symbol(self, channel, gap=0):
+    def symbol(self, channel, gap=0, stalls=None):
         re_i, re_q = self.symbol_res(channel)
-        self.beats(re_i, re_q, gap)
+        self.beats(re_i, re_q, gap, stalls=stalls)
 
     def slot(self, channel, symbols=None, gap=0):
         context, _, index = self.next_symbol()
@@ -294,6 +296,32 @@ def case_nr():
     for _ in range(2):
         stream.slot(channels[3])
     stream.readout(3)
+
+    # twelve symbols on every TRP, each context unlike the others
+    layouts = {                         # comb, first symbol, comb offset, subcarriers, start PRB, n_id
+        0: (2, 0, 1, 240, 12, 3071),
+        1: (4, 2, 3, 320, 40, 1365),
+        2: (6, 1, 5, 360, 90, 2730),
+        3: (12, 2, 7, 480, 260, 4000),
+        4: (12, 0, 11, 288, 510, 77),
+        5: (6, 2, 2, 432, 150, 2048),
+        6: (12, 1, 9, 384, 600, 1023),
+        7: (4, 0, 0, 504, 5, 3500),
+    }
+    for trp, (comb, first_symbol, comb_offset, subcarriers, start_prb, n_id) in layouts.items():
+        window_start = 128 * trp + 37
+        stream.context(trp, nr_context(n_id=n_id, comb=comb, symbols=12, first_symbol=first_symbol,
+                                       comb_offset=comb_offset, subcarriers=subcarriers, start_prb=start_prb,
+                                       window_start=window_start, shift=2 + trp % 2, frame_slots=10 + trp,
+                                       noise_word=16 * trp + 5, factor=40 + 2 * trp))
+        delay = (window_start + float(rng.uniform(20, 230))) % model.POINTS
+        channels[trp] = Channel(rng, [(1000, delay)], noise=150)
+    for trp in layouts:
+        stream.start(trp, slot=trp, clear=True)
+        stream.slot(channels[trp])
+    for trp in layouts:
+        stream.readout(trp)
+        expect(last_report(stream)["found"], f"TRP {trp} finds its path")
 
     return stream
 
@@ -557,6 +585,18 @@ def case_order():
     stream.slot(lte_channel)
     stream.readout(1)
     expect(last_report(stream)["count"] == 5, "LTE run of five subframes")
+
+    # context between two symbols that changes every field of the TRP's slot
+    stream.start(1, slot=4, clear=True)
+    stream.slot(lte_channel, symbols=3)
+    stream.context(1, nr_context(n_id=3000, comb=4, symbols=4, first_symbol=8, comb_offset=2, subcarriers=256,
+                                 start_prb=33, window_start=1012, shift=1, frame_slots=second.frame_slots,
+                                 noise_word=20, factor=64))
+    stream.slot(lte_channel)
+    stream.slot(channel)
+    stream.readout(1)
+    closes = [details for _, kind, details in stream.engine.events if kind == "close"]
+    expect([close["symbols"] for close in closes[-2:]] == [8, 4], "the slot in progress keeps its context")
     return stream
 
 
@@ -619,6 +659,35 @@ def case_reset():
     stream.pause(1, trp=0)
     stream.reset(length=6)
     contexts()
+    measurement()
+
+    # resets around a report whose words 1 to 3 have bit 5 set. Bit 5 is reserved in word 0,
+    # so a bit of the cut report that survives the reset shows in the next report, a readout
+    # of an emptied window. The pause beats queue behind the readout and place the reset in
+    # the window read, in the report and after it.
+    def marked_channel(seed):
+        return Channel(np.random.RandomState(seed), [(1000, 40.0), (400, 47.0)], noise=150)
+
+    def marked_seed():
+        for seed in range(200, 300):
+            trial = copy.deepcopy(stream)
+            trial.start(0, slot=3, clear=True)
+            trial.slot(marked_channel(seed))
+            trial.readout(0)
+            if all((word >> 5) & 1 for _, word in trial.engine.reports[-3:]):
+                return seed
+        raise AssertionError("no report with bit 5 set in words 1 to 3")
+
+    seed = marked_seed()
+    for pauses in (2, 3, 4):
+        stream.readout(2)
+        stream.start(0, slot=3, clear=True)
+        stream.slot(marked_channel(seed))
+        stream.readout(0)
+        for _ in range(pauses):
+            stream.pause(1, trp=0)
+        stream.reset(length=RESET_MIN)
+        contexts()
     measurement()
 
     # the minimum length with no traffic
@@ -692,6 +761,17 @@ def case_random():
             for _ in range(rng.randint(1, 3)):
                 stream.readout(int(rng.choice(trps)), gap=int(rng.randint(0, 10)))
     for trp in trps:
+        stream.readout(trp)
+
+    # gaps between the RE beats of a symbol
+    pauses = np.random.RandomState(109)
+    for trp in trps:
+        context = stream.engine.contexts[trp]
+        stream.start(trp, slot=int(pauses.randint(context.frame_slots)), clear=True)
+        beats = context.res_per_symbol // 2
+        for _ in range(context.symbols):
+            positions = pauses.choice(np.arange(1, beats), size=3, replace=False)
+            stream.symbol(channels[trp], stalls={int(beat): int(pauses.randint(1, 5)) for beat in positions})
         stream.readout(trp)
     return stream
 
