@@ -1,0 +1,58 @@
+# SIMULATION CHECKS
+# Included from the top Makefile after flow/flow.mk, which sets FLOW_RTL, FLOW_BUILD, FLOW_TOP,
+# PLATFORM_DIR and POPPY. Both checks run in four states.
+
+SIM_BUILD := build/simcheck
+SIM_THREADS := 4
+SIM_SEED ?= 1
+PYTHON ?= python3
+
+SIM_MACROS := $(addprefix tb/macros/,fakeram_256x64.v fakeregfile_128x64.v fakeregfile_32x46.v fakeregfile_64x64.v)
+SIM_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+SIM_CELLS := $(addprefix $(SIM_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+	OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(SIM_CELL_DIR)/empty.v
+SIM_CLOCK_GATE := $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+sim_run = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+# $(call sim_result,LOG,WORD,LINES): the last LINES of LOG, and failure unless the run exited 0 and
+# printed "WORD PASS".
+sim_result = status=$$?; grep -v ': warning:' $(1) | tail -$(3); \
+	[ $$status -eq 0 ] && grep -q '^$(2) PASS' $(1)
+
+.PHONY: reset_x scan_shift
+
+# FOUR-STATE RESET
+# RESET_X_PATCH=FILE runs on a copy of rtl/ with that patch applied (patch -p1 from the root).
+RESET_X_DIR := $(SIM_BUILD)/reset_x
+RESET_X_PATCH ?=
+RESET_EDGES ?= 6
+RESET_X_RTL = $(if $(RESET_X_PATCH),$(addprefix $(RESET_X_DIR)/rtl/,$(notdir $(FLOW_RTL))),$(FLOW_RTL))
+
+reset_x: $(FLOW_RTL) $(SIM_MACROS) $(SIM_CLOCK_GATE) tb/reset_x_tb.sv $(RESET_X_PATCH)
+	rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
+	$(if $(RESET_X_PATCH),mkdir -p $(RESET_X_DIR)/rtl && cp $(FLOW_RTL) $(RESET_X_DIR)/rtl/ && \
+	  patch -s -d $(RESET_X_DIR) -p1 < $(RESET_X_PATCH))
+	printf '%s\n' $(RESET_X_RTL) $(SIM_MACROS) $(SIM_CLOCK_GATE) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	$(sim_run) -f $(RESET_X_DIR)/files.f --top reset_x_tb +reset_edges=$(RESET_EDGES) \
+	  > $(RESET_X_DIR)/sim.log 2>&1; $(call sim_result,$(RESET_X_DIR)/sim.log,RESET_X,14)
+
+# SCAN SHIFT
+# The kit has Verilog models of its RVT cells only. LVT and SLVT cells have the same function,
+# so their models are copies under the other names.
+SCAN_NETLIST ?= $(FLOW_BUILD)/final/$(FLOW_TOP).v
+SCAN_DEF ?= $(FLOW_BUILD)/final/$(FLOW_TOP).def
+SCAN_DIR := $(SIM_BUILD)/scan_shift
+
+scan_shift: $(SCAN_NETLIST) $(SCAN_DEF) $(SIM_MACROS) $(SIM_CELLS) tb/scan_chains.py tb/scan_shift_tb.sv
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(PYTHON) tb/scan_chains.py --netlist $(SCAN_NETLIST) --def $(SCAN_DEF) --out $(SCAN_DIR)/chains.txt \
+	  > $(SCAN_DIR)/chains.log || { grep -E 'ERROR|FAIL' $(SCAN_DIR)/chains.log; exit 1; }
+	tail -2 $(SCAN_DIR)/chains.log
+	for flavour in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(SIM_CELLS) > $(SCAN_DIR)/cells_$$flavour.v || exit 1; \
+	done
+	printf '%s\n' -nospecify $(SIM_CELLS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v $(SIM_MACROS) \
+	  $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(sim_run) -f $(SCAN_DIR)/files.f --top scan_shift_tb +chains=$(SCAN_DIR)/chains.txt \
+	  > $(SCAN_DIR)/sim.log 2>&1; $(call sim_result,$(SCAN_DIR)/sim.log,SCAN_SHIFT,20)
