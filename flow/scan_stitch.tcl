@@ -62,6 +62,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set pin [$block findBTerm scan_out\[$chain\]]
     set tied [$pin getNet]
     $pin disconnect
+
+    # Synthesis may share that tie net with other constant inputs, under the port's name. It is
+    # renamed, or the netlist would hold a wire and a port of one name with two drivers.
+    if {[$tied getName] eq [$pin getName]} {
+        $tied rename scan_tie_$chain
+    }
     drop_dead $tied
     $pin connect $previous
     puts "Scan: chain $chain holds [llength $order] flops"
