@@ -14,7 +14,7 @@ FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/report_
 
 export FLOW_BUILD FLOW_DIR FLOW_SDC FLOW_TOP
 
-.PHONY: synth floorplan place cts route final flow_check FORCE
+.PHONY: synth floorplan place cts route final flow_check flow_gate picture FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
@@ -73,3 +73,30 @@ $(FLOW_BUILD)/final/$(FLOW_TOP).gds: | $(FLOW_BUILD)/final
 # CHECK
 flow_check: $(FLOW_BUILD)/3_place.odb
 	$(call pnr_run,$(FLOW_DIR)/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan.log)
+
+# RESULTS GATE
+# The routed design against the flow's own bars, with misses that signoff/pending lists let
+# through. GATE_CASE names a script that edits the design first, as the bad inputs in tests/cases do.
+GATE_BUILD ?= $(FLOW_ROOT)/build/flow_gate
+GATE_PENDING ?= $(FLOW_ROOT)/signoff/pending
+
+flow_gate: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+	mkdir -p $(GATE_BUILD)
+	GATE_PENDING=$(GATE_PENDING) $(call pnr_run,$(FLOW_DIR)/check_results.tcl,$(GATE_BUILD)/check_results.log)
+	@grep -E '^(ok|pending|FAIL) |^[0-9]+ passed' $(GATE_BUILD)/check_results.log
+
+# EQUIVALENCE
+include $(TOOLS_DIR)/equiv.mk
+
+# LAYOUT PICTURE
+# Cells show only when drawn at about 10 pixels a micron, so the layout is drawn at 4000 pixels
+# and scaled down for the README.
+PICTURE := $(FLOW_ROOT)/doc/layout.png
+PICTURE_BUILD := $(FLOW_ROOT)/build/picture
+
+picture: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+	mkdir -p $(PICTURE_BUILD)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(PICTURE_BUILD)/layout.png PICTURE_WIDTH=4000 \
+		openroad -exit -no_splash -log $(PICTURE_BUILD)/picture.log $(FLOW_DIR)/picture.tcl > /dev/null
+	convert $(PICTURE_BUILD)/layout.png -resize 1200x -colors 64 $(PICTURE)
+	@ls -l $(PICTURE)

@@ -8,3 +8,4 @@ route-01,cb6ed26,detail_route,12.6,0.0,5.2,5,3349,18897,69832
 flow-01,b6379ad,final,11.0,0.0,7.2,3,0,19098,70699
 flow-02,aba6f3e,final,12.6,0.0,7.2,10,0,19109,70699
 flow-03,aba6f3e,final,17.4,0.0,7.3,5,0,19086,70699
+signoff-01,f938182,final,20.5,0.0,7.2,,0,27660,80447
