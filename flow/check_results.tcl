@@ -15,7 +15,7 @@ if {[file exists $pending_file]} {
         incr number
         set line [string trim $line]
         if {$line eq "" || [string index $line 0] eq "#"} continue
-        if {[regexp {^([A-Za-z0-9_*-]+(:[a-z_]+(:[^\s]+)?)?)\s+(\S.*)$} $line -> key]} {
+        if {[regexp {^([A-Za-z0-9_*-]+(:[a-z_]+(:\S+)?)?)\s+(\S.*)$} $line -> key]} {
             lappend pending $key
         } else {
             lappend unparsed "$pending_file:$number"
@@ -55,7 +55,6 @@ read_db $database
 if {[info exists ::env(GATE_CASE)]} { source $::env(GATE_CASE) }
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS
 # Every object query of the SDC is watched while it is read. An empty answer means a
@@ -78,6 +77,7 @@ foreach query $queries {
 }
 verdict sdc [expr {![llength $unmatched]}] "queries of [file tail $sdc] that find nothing: [lrange $unmatched 0 9]"
 
+# ENDPOINTS
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
@@ -89,6 +89,7 @@ verdict constrained [expr {![regexp -nocase {unconstrained} $text]}] \
     "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
 
 # SLACK
+# The flow's constraints at both corners, on extracted wires.
 with_output_to_variable text {report_worst_slack -max -digits 1}
 regexp {worst slack max (\S+)} $text -> setup
 with_output_to_variable text {report_worst_slack -min -digits 1}
