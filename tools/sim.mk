@@ -11,7 +11,6 @@ SIM_MACROS := $(addprefix tb/macros/,fakeram_256x64.v fakeregfile_128x64.v faker
 SIM_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 SIM_CELLS := $(addprefix $(SIM_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
 	OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(SIM_CELL_DIR)/empty.v
-SIM_CLOCK_GATE := $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 sim_run = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
 
@@ -20,7 +19,7 @@ sim_run = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -
 sim_result = status=$$?; grep -v ': warning:' $(1) | tail -$(3); \
 	[ $$status -eq 0 ] && grep -q '^$(2) PASS' $(1)
 
-.PHONY: reset_x scan_shift
+.PHONY: reset_x reset_random scan_shift
 
 # FOUR-STATE RESET
 # RESET_X_PATCH=FILE runs on a copy of rtl/ with that patch applied (patch -p1 from the root).
@@ -29,13 +28,36 @@ RESET_X_PATCH ?=
 RESET_EDGES ?= 6
 RESET_X_RTL = $(if $(RESET_X_PATCH),$(addprefix $(RESET_X_DIR)/rtl/,$(notdir $(FLOW_RTL))),$(FLOW_RTL))
 
-reset_x: $(FLOW_RTL) $(SIM_MACROS) $(SIM_CLOCK_GATE) tb/reset_x_tb.sv $(RESET_X_PATCH)
+# The clock gate here is the testbench's own model, in which an unknown enable gives no edge.
+RESET_X_CLOCK_GATE := tb/icg_x_model.v
+
+reset_x: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv $(RESET_X_PATCH)
 	rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
 	$(if $(RESET_X_PATCH),mkdir -p $(RESET_X_DIR)/rtl && cp $(FLOW_RTL) $(RESET_X_DIR)/rtl/ && \
 	  patch -s -d $(RESET_X_DIR) -p1 < $(RESET_X_PATCH))
-	printf '%s\n' $(RESET_X_RTL) $(SIM_MACROS) $(SIM_CLOCK_GATE) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	printf '%s\n' $(RESET_X_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	$(sim_run) -f $(RESET_X_DIR)/files.f --top reset_x_tb +reset_edges=$(RESET_EDGES) \
 	  > $(RESET_X_DIR)/sim.log 2>&1; $(call sim_result,$(RESET_X_DIR)/sim.log,RESET_X,14)
+
+# RANDOM START
+# The same bench from a two-state random start of every register and memory, one run a seed.
+# Four states cannot show a register whose unknown value a case statement sends to its default
+# branch. RESET_X_PATCH applies here too.
+RESET_RANDOM_DIR := $(SIM_BUILD)/reset_random
+RESET_SEEDS ?= 1 2 3 4 5 6
+RESET_RANDOM_RTL = $(if $(RESET_X_PATCH),$(addprefix $(RESET_RANDOM_DIR)/rtl/,$(notdir $(FLOW_RTL))),$(FLOW_RTL))
+
+reset_random: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv $(RESET_X_PATCH)
+	rm -rf $(RESET_RANDOM_DIR) && mkdir -p $(RESET_RANDOM_DIR)
+	$(if $(RESET_X_PATCH),mkdir -p $(RESET_RANDOM_DIR)/rtl && cp $(FLOW_RTL) $(RESET_RANDOM_DIR)/rtl/ && \
+	  patch -s -d $(RESET_RANDOM_DIR) -p1 < $(RESET_X_PATCH))
+	printf '%s\n' $(RESET_RANDOM_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv > $(RESET_RANDOM_DIR)/files.f
+	for seed in $(RESET_SEEDS); do \
+	  $(sim_run) -f $(RESET_RANDOM_DIR)/files.f --top reset_x_tb +reset_edges=$(RESET_EDGES) \
+	    --two-state=random:$$seed --two-state-module $(FLOW_TOP) > $(RESET_RANDOM_DIR)/seed_$$seed.log 2>&1; \
+	  status=$$?; echo "seed $$seed: $$(grep -o -E 'RESET_X (PASS|FAIL).*' $(RESET_RANDOM_DIR)/seed_$$seed.log)"; \
+	  [ $$status -eq 0 ] && grep -q '^RESET_X PASS' $(RESET_RANDOM_DIR)/seed_$$seed.log || failed=1; \
+	done; [ -z "$$failed" ]
 
 # SCAN SHIFT
 # The kit has Verilog models of its RVT cells only. LVT and SLVT cells have the same function,
@@ -43,6 +65,7 @@ reset_x: $(FLOW_RTL) $(SIM_MACROS) $(SIM_CLOCK_GATE) tb/reset_x_tb.sv $(RESET_X_
 SCAN_NETLIST ?= $(FLOW_BUILD)/final/$(FLOW_TOP).v
 SCAN_DEF ?= $(FLOW_BUILD)/final/$(FLOW_TOP).def
 SCAN_DIR := $(SIM_BUILD)/scan_shift
+SCAN_SHIFT_ARGS ?=
 
 scan_shift: $(SCAN_NETLIST) $(SCAN_DEF) $(SIM_MACROS) $(SIM_CELLS) tb/scan_chains.py tb/scan_shift_tb.sv
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
@@ -54,5 +77,5 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_DEF) $(SIM_MACROS) $(SIM_CELLS) tb/scan_chain
 	done
 	printf '%s\n' -nospecify $(SIM_CELLS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v $(SIM_MACROS) \
 	  $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
-	$(sim_run) -f $(SCAN_DIR)/files.f --top scan_shift_tb +chains=$(SCAN_DIR)/chains.txt \
+	$(sim_run) -f $(SCAN_DIR)/files.f --top scan_shift_tb +chains=$(SCAN_DIR)/chains.txt $(SCAN_SHIFT_ARGS) \
 	  > $(SCAN_DIR)/sim.log 2>&1; $(call sim_result,$(SCAN_DIR)/sim.log,SCAN_SHIFT,20)

@@ -25,3 +25,10 @@ pnr_run = FLOW_HOOKS=$(TOOLS_DIR)/hooks PLATFORM_DIR=$(PLATFORM_DIR) \
 	|| { grep -E '^(Error|FAIL)|ERROR' $(2) | tail -20; exit 1; }
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+
+# Stops early when a tool is not installed.
+.PHONY: tools_check
+tools_check:
+	@for command in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$command >/dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
