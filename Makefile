@@ -29,11 +29,11 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff_early -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: model bench final flow_check flow_gate early equiv reports reset_x scan_shift
+ci: model bench final flow_check flow_gate early equiv reports reset_x reset_random scan_shift
 
 # FULL SIGN-OFF
 # The whole run needs about 36 GB, so nothing else runs beside it.
-signoff: final equiv reports reset_x scan_shift
+signoff: final equiv reports reset_x reset_random scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # HAND-OFF VIEWS

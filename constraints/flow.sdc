@@ -51,8 +51,9 @@ set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max 390 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# scan_en is held in functional mode and switches only around shift, which runs at 10 ns and
-# leaves it 6 ns after the tester's 40%. Two functional cycles are still far tighter, and keep
-# its tree from taking repairs meant for real 709 ps paths. Hold stays at the same edge.
+# scan_en is held in functional mode and must change at least two functional periods before
+# the next rising edge (interface notes, scan), which the scan shift simulation asserts at every
+# change. Its tree then gets two cycles and takes no repairs meant for real 709 ps paths. Hold
+# stays at the same edge.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]

@@ -79,8 +79,9 @@ Findings
      - high
      - The reset is ORed into every gate enable; the minimum reset length counts
        the gate.
-     - four-state simulation with the minimum reset and no traffic; gate-level
-       simulation from all ones
+     - ``make reset_x``, four-state simulation with the minimum reset and one
+       measurement after it, in which an unknown gate enable gives no clock edge;
+       ``make reset_random`` from random starts; gate-level simulation from all ones
    * - R10
      - With ``scan_en`` held at 1 in the flow, chain hops behind clock gates are
        unclocked there and get no hold repair.

@@ -333,6 +333,20 @@ is taken. The accumulator needs no initialization, because every window starts
 empty after reset and its first profile replaces every bin without using the old
 values.
 
+Scan
+----
+
+The 16 chains start at ``scan_in`` and end at ``scan_out`` on the west edge. While
+``scan_en`` is high, every scan flop takes its chain input at each rising edge and the
+clock gates are open, at 10 ns. ``scan_out`` of a chain is inverted once for every
+inverting flop on it, because the kit's scan flop has an inverted output only. The
+chain order and lengths are those of the final netlist.
+
+``scan_en`` must change at least 1.418 ns (two functional periods) before the next
+rising edge of ``clk``, which a change on the falling edge of the shift clock meets.
+The layout flow times paths from ``scan_en`` over two functional periods on that
+basis, and the scan shift simulation checks the rule at every change.
+
 Requests on one resource
 ------------------------
 

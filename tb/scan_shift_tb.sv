@@ -11,6 +11,7 @@ module scan_shift_tb;
 
   // DESIGN PORTS
   logic              clk = 1'b0;
+  logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic              re_tready;
@@ -30,7 +31,7 @@ module scan_shift_tb;
     .res_tlast  (res_tlast),
     .res_tvalid (res_tvalid),
     .res_tready (1'b0),
-    .scan_en    (1'b1),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -47,6 +48,35 @@ module scan_shift_tb;
     if (failures < REPORT_LIMIT)
       $display("%s", message);
     failures++;
+  endtask
+
+  // SCAN ENABLE TIMING
+  // The flow's constraints time paths from scan_en over two functional periods, so every
+  // change must come at least that long before the next rising edge. +scan_en_lead=NS moves
+  // the bench's changes to NS before the edge, for a bad input.
+  localparam realtime SCAN_EN_SETUP = 2 * 0.709;
+  realtime scan_en_lead = HALF_PERIOD;
+  realtime scan_en_changed;
+  bit scan_en_waiting = 1'b0;
+  int scan_en_changes = 0;
+
+  always @(scan_en) begin
+    scan_en_changed = $realtime;
+    scan_en_waiting = 1'b1;
+    scan_en_changes++;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en_waiting && $realtime - scan_en_changed < SCAN_EN_SETUP)
+      fail($sformatf("scan_en changed %0.3f ns before the rising edge at %0.3f ns, at least %0.3f ns needed",
+                     $realtime - scan_en_changed, $realtime, SCAN_EN_SETUP));
+    scan_en_waiting = 1'b0;
+  end
+
+  task automatic set_scan_en(input logic value);
+    @(negedge clk);
+    #(HALF_PERIOD - scan_en_lead);
+    scan_en = value;
   endtask
 
   task automatic read_chains();
@@ -97,6 +127,12 @@ module scan_shift_tb;
 
     read_chains();
     $display("longest chain %0d flops", longest);
+    void'($value$plusargs("scan_en_lead=%f", scan_en_lead));
+
+    // ENTER SHIFT
+    repeat (2)
+      @(posedge clk);
+    set_scan_en(1'b1);
 
     // FLUSH WITH ZEROS
     repeat (longest + MARGIN + 1)
@@ -148,14 +184,23 @@ module scan_shift_tb;
       end
     end
 
+    // ONE CAPTURE EDGE
+    set_scan_en(1'b0);
+    @(posedge clk);
+    set_scan_en(1'b1);
+    repeat (2)
+      @(posedge clk);
+    if (scan_en_changes != 3)
+      fail($sformatf("scan_en changed %0d times, the bench drives 3 changes", scan_en_changes));
+
     for (int chain = 0; chain < CHAINS; chain++)
       $display("chain %2d: %0d flops, parity %0d, measured %0d", chain, lengths[chain],
                parities[chain], measured[chain]);
     if (failures > REPORT_LIMIT)
       $display("%0d more failures not shown", failures - REPORT_LIMIT);
     if (failures == 0) begin
-      $display("SCAN_SHIFT PASS: %0d chains, %0d shift cycles, %0d output bits checked", CHAINS,
-               stream.size(), total);
+      $display("SCAN_SHIFT PASS: %0d chains, %0d shift cycles, %0d output bits checked, %0d scan_en changes",
+               CHAINS, stream.size(), total, scan_en_changes);
     end else begin
       $error("SCAN_SHIFT FAIL: %0d failures", failures);
     end
