@@ -9,8 +9,8 @@ Outline and pins
 
 The macro is a strip about four times as long as it is tall, with the demodulator's
 sample buffer to the south and the channel estimator to the north. The long edges
-carry no signal pins. The outline figures are frozen at RTL freeze and given in the
-README.
+carry no signal pins. The outline is frozen with the RTL: the die is 329.40 um by
+83.97 um (27,659.7 um2), with the core 1.08 um inside it on every side.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ Supply
 ------
 
 The block's supply pins are its M7 straps, which run north to south across the
-strip. The modem's M8 lines run west to east along it and are the only feed. A pitch
+strip. They are 0.544 um wide, and each net has one every 2.7 um, the two nets
+alternating 1.35 um apart. The modem's M8 lines run west to east along it and are the only feed. A pitch
 rule alone is not enough, because M8 lines 84 um apart can pass just outside both
 long edges and miss the block, or cross it once near one edge and feed a whole
 strap from one end. The modem's M8 grid must therefore cross the block at these
@@ -66,7 +67,8 @@ Clock, reset and scan
 - ``rst_n`` is synchronous and must be low for at least 6 cycles. A reset does not
   clear the SRAMs. ``re_tready`` rises at the latest 140 cycles after the reset ends.
 - In functional use ``scan_en`` is held low. In scan shift at 100 MHz it is high and
-  the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge.
+  the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge. It must
+  change at least 1.418 ns before the next rising edge of ``clk``.
 
 Estimates
 ---------

@@ -38,8 +38,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-verdict settings [expr {$core_utilization == 0.62 && $core_aspect == 4.0}] \
-    "core_utilization $core_utilization, core_aspect $core_aspect"
+verdict outline [expr {abs($core_width - 327.24) < 0.001 && abs($core_height - 81.81) < 0.001 &&
+    abs([um [$die dx]] - 329.40) < 0.001 && abs([um [$die dy]] - 83.97) < 0.001}] \
+    [format "die %.2f x %.2f um, frozen at 329.40 x 83.97" [um [$die dx]] [um [$die dy]]]
 set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect - 4.0) < 0.04}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -14,8 +14,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 62%, as a strip four times as long as
-# it is high. Rows and sites are whole, so nothing is lost to snapping.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -24,14 +22,10 @@ foreach inst [$block getInsts] {
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site] ne "NULL"} { set core_site [$lib findSite $site] }
 }
-set site_width [expr {double([$core_site getWidth]) / $dbu}]
-set row_height [expr {double([$core_site getHeight]) / $dbu}]
-set core_height [expr {sqrt($area / $core_utilization / $core_aspect)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "Floorplan: cells and macros %.0f um2, core %.2f x %.2f um, %d rows" $area $core_width $core_height $rows]
+set core_width [expr {$core_sites * double([$core_site getWidth]) / $dbu}]
+set core_height [expr {$core_rows * double([$core_site getHeight]) / $dbu}]
+puts [format "Floorplan: cells and macros %.0f um2, core %.2f x %.2f um, %.1f%% at synthesis" \
+    $area $core_width $core_height [expr {100 * $area / ($core_width * $core_height)}]]
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -44,8 +44,10 @@ set fill_cells [concat {*}[lmap vt {L R SL} {
 
 # FLOORPLAN
 set site asap7sc7p5t
-set core_utilization 0.62
-set core_aspect 4.0                 ;# length over height
+# The outline is frozen with the RTL. Its 303 rows of 6,060 sites (327.24 x 81.81 um) hold the
+# frozen RTL's synthesized cells and macros at 62% in a 4:1 strip.
+set core_rows 303
+set core_sites 6060
 set core_margin 1.08
 set tap_distance 25
 set macro_halo 2.0

@@ -40,132 +40,492 @@ model = ["tb/macros/fakeram_256x64.v"]
 # moved 2 um north. flow/supply_sources.py writes this table from the final DEF.
 [power]
 sources.VDD = [
-    ["M7", 3.944, 22.992],
-    ["M7", 14.744, 22.992],
-    ["M7", 25.544, 22.992],
-    ["M7", 36.344, 22.992],
-    ["M7", 47.144, 22.992],
-    ["M7", 57.944, 22.992],
-    ["M7", 68.744, 22.992],
-    ["M7", 79.544, 22.992],
-    ["M7", 90.344, 22.992],
-    ["M7", 101.144, 22.992],
-    ["M7", 111.944, 22.992],
-    ["M7", 122.744, 22.992],
-    ["M7", 133.544, 22.992],
-    ["M7", 144.344, 22.992],
-    ["M7", 155.144, 22.992],
-    ["M7", 165.944, 22.992],
-    ["M7", 176.744, 22.992],
-    ["M7", 187.544, 22.992],
-    ["M7", 198.344, 22.992],
-    ["M7", 209.144, 22.992],
-    ["M7", 219.944, 22.992],
-    ["M7", 230.744, 22.992],
-    ["M7", 241.544, 22.992],
-    ["M7", 252.344, 22.992],
-    ["M7", 263.144, 22.992],
-    ["M7", 273.944, 22.992],
-    ["M7", 284.744, 22.992],
-    ["M7", 295.544, 22.992],
-    ["M7", 306.344, 22.992],
-    ["M7", 317.144, 22.992],
-    ["M7", 327.944, 22.992],
-    ["M7", 3.944, 64.977],
-    ["M7", 14.744, 64.977],
-    ["M7", 25.544, 64.977],
-    ["M7", 36.344, 64.977],
-    ["M7", 47.144, 64.977],
-    ["M7", 57.944, 64.977],
-    ["M7", 68.744, 64.977],
-    ["M7", 79.544, 64.977],
-    ["M7", 90.344, 64.977],
-    ["M7", 101.144, 64.977],
-    ["M7", 111.944, 64.977],
-    ["M7", 122.744, 64.977],
-    ["M7", 133.544, 64.977],
-    ["M7", 144.344, 64.977],
-    ["M7", 155.144, 64.977],
-    ["M7", 165.944, 64.977],
-    ["M7", 176.744, 64.977],
-    ["M7", 187.544, 64.977],
-    ["M7", 198.344, 64.977],
-    ["M7", 209.144, 64.977],
-    ["M7", 219.944, 64.977],
-    ["M7", 230.744, 64.977],
-    ["M7", 241.544, 64.977],
-    ["M7", 252.344, 64.977],
-    ["M7", 263.144, 64.977],
-    ["M7", 273.944, 64.977],
-    ["M7", 284.744, 64.977],
-    ["M7", 295.544, 64.977],
-    ["M7", 306.344, 64.977],
-    ["M7", 317.144, 64.977],
-    ["M7", 327.944, 64.977]
+    ["M7", 3.430, 22.992],
+    ["M7", 6.130, 22.992],
+    ["M7", 8.830, 22.992],
+    ["M7", 11.530, 22.992],
+    ["M7", 14.230, 22.992],
+    ["M7", 16.930, 22.992],
+    ["M7", 19.630, 22.992],
+    ["M7", 22.330, 22.992],
+    ["M7", 25.030, 22.992],
+    ["M7", 27.730, 22.992],
+    ["M7", 30.430, 22.992],
+    ["M7", 33.130, 22.992],
+    ["M7", 35.830, 22.992],
+    ["M7", 38.530, 22.992],
+    ["M7", 41.230, 22.992],
+    ["M7", 43.930, 22.992],
+    ["M7", 46.630, 22.992],
+    ["M7", 49.330, 22.992],
+    ["M7", 52.030, 22.992],
+    ["M7", 54.730, 22.992],
+    ["M7", 57.430, 22.992],
+    ["M7", 60.130, 22.992],
+    ["M7", 62.830, 22.992],
+    ["M7", 65.530, 22.992],
+    ["M7", 68.230, 22.992],
+    ["M7", 70.930, 22.992],
+    ["M7", 73.630, 22.992],
+    ["M7", 76.330, 22.992],
+    ["M7", 79.030, 22.992],
+    ["M7", 81.730, 22.992],
+    ["M7", 84.430, 22.992],
+    ["M7", 87.130, 22.992],
+    ["M7", 89.830, 22.992],
+    ["M7", 92.530, 22.992],
+    ["M7", 95.230, 22.992],
+    ["M7", 97.930, 22.992],
+    ["M7", 100.630, 22.992],
+    ["M7", 103.330, 22.992],
+    ["M7", 106.030, 22.992],
+    ["M7", 108.730, 22.992],
+    ["M7", 111.430, 22.992],
+    ["M7", 114.130, 22.992],
+    ["M7", 116.830, 22.992],
+    ["M7", 119.530, 22.992],
+    ["M7", 122.230, 22.992],
+    ["M7", 124.930, 22.992],
+    ["M7", 127.630, 22.992],
+    ["M7", 130.330, 22.992],
+    ["M7", 133.030, 22.992],
+    ["M7", 135.730, 22.992],
+    ["M7", 138.430, 22.992],
+    ["M7", 141.130, 22.992],
+    ["M7", 143.830, 22.992],
+    ["M7", 146.530, 22.992],
+    ["M7", 149.230, 22.992],
+    ["M7", 151.930, 22.992],
+    ["M7", 154.630, 22.992],
+    ["M7", 157.330, 22.992],
+    ["M7", 160.030, 22.992],
+    ["M7", 162.730, 22.992],
+    ["M7", 165.430, 22.992],
+    ["M7", 168.130, 22.992],
+    ["M7", 170.830, 22.992],
+    ["M7", 173.530, 22.992],
+    ["M7", 176.230, 22.992],
+    ["M7", 178.930, 22.992],
+    ["M7", 181.630, 22.992],
+    ["M7", 184.330, 22.992],
+    ["M7", 187.030, 22.992],
+    ["M7", 189.730, 22.992],
+    ["M7", 192.430, 22.992],
+    ["M7", 195.130, 22.992],
+    ["M7", 197.830, 22.992],
+    ["M7", 200.530, 22.992],
+    ["M7", 203.230, 22.992],
+    ["M7", 205.930, 22.992],
+    ["M7", 208.630, 22.992],
+    ["M7", 211.330, 22.992],
+    ["M7", 214.030, 22.992],
+    ["M7", 216.730, 22.992],
+    ["M7", 219.430, 22.992],
+    ["M7", 222.130, 22.992],
+    ["M7", 224.830, 22.992],
+    ["M7", 227.530, 22.992],
+    ["M7", 230.230, 22.992],
+    ["M7", 232.930, 22.992],
+    ["M7", 235.630, 22.992],
+    ["M7", 238.330, 22.992],
+    ["M7", 241.030, 22.992],
+    ["M7", 243.730, 22.992],
+    ["M7", 246.430, 22.992],
+    ["M7", 249.130, 22.992],
+    ["M7", 251.830, 22.992],
+    ["M7", 254.530, 22.992],
+    ["M7", 257.230, 22.992],
+    ["M7", 259.930, 22.992],
+    ["M7", 262.630, 22.992],
+    ["M7", 265.330, 22.992],
+    ["M7", 268.030, 22.992],
+    ["M7", 270.730, 22.992],
+    ["M7", 273.430, 22.992],
+    ["M7", 276.130, 22.992],
+    ["M7", 278.830, 22.992],
+    ["M7", 281.530, 22.992],
+    ["M7", 284.230, 22.992],
+    ["M7", 286.930, 22.992],
+    ["M7", 289.630, 22.992],
+    ["M7", 292.330, 22.992],
+    ["M7", 295.030, 22.992],
+    ["M7", 297.730, 22.992],
+    ["M7", 300.430, 22.992],
+    ["M7", 303.130, 22.992],
+    ["M7", 305.830, 22.992],
+    ["M7", 308.530, 22.992],
+    ["M7", 311.230, 22.992],
+    ["M7", 313.930, 22.992],
+    ["M7", 316.630, 22.992],
+    ["M7", 319.330, 22.992],
+    ["M7", 322.030, 22.992],
+    ["M7", 324.730, 22.992],
+    ["M7", 327.430, 22.992],
+    ["M7", 3.430, 64.977],
+    ["M7", 6.130, 64.977],
+    ["M7", 8.830, 64.977],
+    ["M7", 11.530, 64.977],
+    ["M7", 14.230, 64.977],
+    ["M7", 16.930, 64.977],
+    ["M7", 19.630, 64.977],
+    ["M7", 22.330, 64.977],
+    ["M7", 25.030, 64.977],
+    ["M7", 27.730, 64.977],
+    ["M7", 30.430, 64.977],
+    ["M7", 33.130, 64.977],
+    ["M7", 35.830, 64.977],
+    ["M7", 38.530, 64.977],
+    ["M7", 41.230, 64.977],
+    ["M7", 43.930, 64.977],
+    ["M7", 46.630, 64.977],
+    ["M7", 49.330, 64.977],
+    ["M7", 52.030, 64.977],
+    ["M7", 54.730, 64.977],
+    ["M7", 57.430, 64.977],
+    ["M7", 60.130, 64.977],
+    ["M7", 62.830, 64.977],
+    ["M7", 65.530, 64.977],
+    ["M7", 68.230, 64.977],
+    ["M7", 70.930, 64.977],
+    ["M7", 73.630, 64.977],
+    ["M7", 76.330, 64.977],
+    ["M7", 79.030, 64.977],
+    ["M7", 81.730, 64.977],
+    ["M7", 84.430, 64.977],
+    ["M7", 87.130, 64.977],
+    ["M7", 89.830, 64.977],
+    ["M7", 92.530, 64.977],
+    ["M7", 95.230, 64.977],
+    ["M7", 97.930, 64.977],
+    ["M7", 100.630, 64.977],
+    ["M7", 103.330, 64.977],
+    ["M7", 106.030, 64.977],
+    ["M7", 108.730, 64.977],
+    ["M7", 111.430, 64.977],
+    ["M7", 114.130, 64.977],
+    ["M7", 116.830, 64.977],
+    ["M7", 119.530, 64.977],
+    ["M7", 122.230, 64.977],
+    ["M7", 124.930, 64.977],
+    ["M7", 127.630, 64.977],
+    ["M7", 130.330, 64.977],
+    ["M7", 133.030, 64.977],
+    ["M7", 135.730, 64.977],
+    ["M7", 138.430, 64.977],
+    ["M7", 141.130, 64.977],
+    ["M7", 143.830, 64.977],
+    ["M7", 146.530, 64.977],
+    ["M7", 149.230, 64.977],
+    ["M7", 151.930, 64.977],
+    ["M7", 154.630, 64.977],
+    ["M7", 157.330, 64.977],
+    ["M7", 160.030, 64.977],
+    ["M7", 162.730, 64.977],
+    ["M7", 165.430, 64.977],
+    ["M7", 168.130, 64.977],
+    ["M7", 170.830, 64.977],
+    ["M7", 173.530, 64.977],
+    ["M7", 176.230, 64.977],
+    ["M7", 178.930, 64.977],
+    ["M7", 181.630, 64.977],
+    ["M7", 184.330, 64.977],
+    ["M7", 187.030, 64.977],
+    ["M7", 189.730, 64.977],
+    ["M7", 192.430, 64.977],
+    ["M7", 195.130, 64.977],
+    ["M7", 197.830, 64.977],
+    ["M7", 200.530, 64.977],
+    ["M7", 203.230, 64.977],
+    ["M7", 205.930, 64.977],
+    ["M7", 208.630, 64.977],
+    ["M7", 211.330, 64.977],
+    ["M7", 214.030, 64.977],
+    ["M7", 216.730, 64.977],
+    ["M7", 219.430, 64.977],
+    ["M7", 222.130, 64.977],
+    ["M7", 224.830, 64.977],
+    ["M7", 227.530, 64.977],
+    ["M7", 230.230, 64.977],
+    ["M7", 232.930, 64.977],
+    ["M7", 235.630, 64.977],
+    ["M7", 238.330, 64.977],
+    ["M7", 241.030, 64.977],
+    ["M7", 243.730, 64.977],
+    ["M7", 246.430, 64.977],
+    ["M7", 249.130, 64.977],
+    ["M7", 251.830, 64.977],
+    ["M7", 254.530, 64.977],
+    ["M7", 257.230, 64.977],
+    ["M7", 259.930, 64.977],
+    ["M7", 262.630, 64.977],
+    ["M7", 265.330, 64.977],
+    ["M7", 268.030, 64.977],
+    ["M7", 270.730, 64.977],
+    ["M7", 273.430, 64.977],
+    ["M7", 276.130, 64.977],
+    ["M7", 278.830, 64.977],
+    ["M7", 281.530, 64.977],
+    ["M7", 284.230, 64.977],
+    ["M7", 286.930, 64.977],
+    ["M7", 289.630, 64.977],
+    ["M7", 292.330, 64.977],
+    ["M7", 295.030, 64.977],
+    ["M7", 297.730, 64.977],
+    ["M7", 300.430, 64.977],
+    ["M7", 303.130, 64.977],
+    ["M7", 305.830, 64.977],
+    ["M7", 308.530, 64.977],
+    ["M7", 311.230, 64.977],
+    ["M7", 313.930, 64.977],
+    ["M7", 316.630, 64.977],
+    ["M7", 319.330, 64.977],
+    ["M7", 322.030, 64.977],
+    ["M7", 324.730, 64.977],
+    ["M7", 327.430, 64.977]
 ]
 sources.VSS = [
-    ["M7", 3.080, 26.992],
-    ["M7", 13.880, 26.992],
-    ["M7", 24.680, 26.992],
-    ["M7", 35.480, 26.992],
-    ["M7", 46.280, 26.992],
-    ["M7", 57.080, 26.992],
-    ["M7", 67.880, 26.992],
-    ["M7", 78.680, 26.992],
-    ["M7", 89.480, 26.992],
-    ["M7", 100.280, 26.992],
-    ["M7", 111.080, 26.992],
-    ["M7", 121.880, 26.992],
-    ["M7", 132.680, 26.992],
-    ["M7", 143.480, 26.992],
-    ["M7", 154.280, 26.992],
-    ["M7", 165.080, 26.992],
-    ["M7", 175.880, 26.992],
-    ["M7", 186.680, 26.992],
-    ["M7", 197.480, 26.992],
-    ["M7", 208.280, 26.992],
-    ["M7", 219.080, 26.992],
-    ["M7", 229.880, 26.992],
-    ["M7", 240.680, 26.992],
-    ["M7", 251.480, 26.992],
-    ["M7", 262.280, 26.992],
-    ["M7", 273.080, 26.992],
-    ["M7", 283.880, 26.992],
-    ["M7", 294.680, 26.992],
-    ["M7", 305.480, 26.992],
-    ["M7", 316.280, 26.992],
-    ["M7", 327.080, 26.992],
-    ["M7", 3.080, 68.977],
-    ["M7", 13.880, 68.977],
-    ["M7", 24.680, 68.977],
-    ["M7", 35.480, 68.977],
-    ["M7", 46.280, 68.977],
-    ["M7", 57.080, 68.977],
-    ["M7", 67.880, 68.977],
-    ["M7", 78.680, 68.977],
-    ["M7", 89.480, 68.977],
-    ["M7", 100.280, 68.977],
-    ["M7", 111.080, 68.977],
-    ["M7", 121.880, 68.977],
-    ["M7", 132.680, 68.977],
-    ["M7", 143.480, 68.977],
-    ["M7", 154.280, 68.977],
-    ["M7", 165.080, 68.977],
-    ["M7", 175.880, 68.977],
-    ["M7", 186.680, 68.977],
-    ["M7", 197.480, 68.977],
-    ["M7", 208.280, 68.977],
-    ["M7", 219.080, 68.977],
-    ["M7", 229.880, 68.977],
-    ["M7", 240.680, 68.977],
-    ["M7", 251.480, 68.977],
-    ["M7", 262.280, 68.977],
-    ["M7", 273.080, 68.977],
-    ["M7", 283.880, 68.977],
-    ["M7", 294.680, 68.977],
-    ["M7", 305.480, 68.977],
-    ["M7", 316.280, 68.977],
-    ["M7", 327.080, 68.977]
+    ["M7", 2.080, 26.992],
+    ["M7", 4.780, 26.992],
+    ["M7", 7.480, 26.992],
+    ["M7", 10.180, 26.992],
+    ["M7", 12.880, 26.992],
+    ["M7", 15.580, 26.992],
+    ["M7", 18.280, 26.992],
+    ["M7", 20.980, 26.992],
+    ["M7", 23.680, 26.992],
+    ["M7", 26.380, 26.992],
+    ["M7", 29.080, 26.992],
+    ["M7", 31.780, 26.992],
+    ["M7", 34.480, 26.992],
+    ["M7", 37.180, 26.992],
+    ["M7", 39.880, 26.992],
+    ["M7", 42.580, 26.992],
+    ["M7", 45.280, 26.992],
+    ["M7", 47.980, 26.992],
+    ["M7", 50.680, 26.992],
+    ["M7", 53.380, 26.992],
+    ["M7", 56.080, 26.992],
+    ["M7", 58.780, 26.992],
+    ["M7", 61.480, 26.992],
+    ["M7", 64.180, 26.992],
+    ["M7", 66.880, 26.992],
+    ["M7", 69.580, 26.992],
+    ["M7", 72.280, 26.992],
+    ["M7", 74.980, 26.992],
+    ["M7", 77.680, 26.992],
+    ["M7", 80.380, 26.992],
+    ["M7", 83.080, 26.992],
+    ["M7", 85.780, 26.992],
+    ["M7", 88.480, 26.992],
+    ["M7", 91.180, 26.992],
+    ["M7", 93.880, 26.992],
+    ["M7", 96.580, 26.992],
+    ["M7", 99.280, 26.992],
+    ["M7", 101.980, 26.992],
+    ["M7", 104.680, 26.992],
+    ["M7", 107.380, 26.992],
+    ["M7", 110.080, 26.992],
+    ["M7", 112.780, 26.992],
+    ["M7", 115.480, 26.992],
+    ["M7", 118.180, 26.992],
+    ["M7", 120.880, 26.992],
+    ["M7", 123.580, 26.992],
+    ["M7", 126.280, 26.992],
+    ["M7", 128.980, 26.992],
+    ["M7", 131.680, 26.992],
+    ["M7", 134.380, 26.992],
+    ["M7", 137.080, 26.992],
+    ["M7", 139.780, 26.992],
+    ["M7", 142.480, 26.992],
+    ["M7", 145.180, 26.992],
+    ["M7", 147.880, 26.992],
+    ["M7", 150.580, 26.992],
+    ["M7", 153.280, 26.992],
+    ["M7", 155.980, 26.992],
+    ["M7", 158.680, 26.992],
+    ["M7", 161.380, 26.992],
+    ["M7", 164.080, 26.992],
+    ["M7", 166.780, 26.992],
+    ["M7", 169.480, 26.992],
+    ["M7", 172.180, 26.992],
+    ["M7", 174.880, 26.992],
+    ["M7", 177.580, 26.992],
+    ["M7", 180.280, 26.992],
+    ["M7", 182.980, 26.992],
+    ["M7", 185.680, 26.992],
+    ["M7", 188.380, 26.992],
+    ["M7", 191.080, 26.992],
+    ["M7", 193.780, 26.992],
+    ["M7", 196.480, 26.992],
+    ["M7", 199.180, 26.992],
+    ["M7", 201.880, 26.992],
+    ["M7", 204.580, 26.992],
+    ["M7", 207.280, 26.992],
+    ["M7", 209.980, 26.992],
+    ["M7", 212.680, 26.992],
+    ["M7", 215.380, 26.992],
+    ["M7", 218.080, 26.992],
+    ["M7", 220.780, 26.992],
+    ["M7", 223.480, 26.992],
+    ["M7", 226.180, 26.992],
+    ["M7", 228.880, 26.992],
+    ["M7", 231.580, 26.992],
+    ["M7", 234.280, 26.992],
+    ["M7", 236.980, 26.992],
+    ["M7", 239.680, 26.992],
+    ["M7", 242.380, 26.992],
+    ["M7", 245.080, 26.992],
+    ["M7", 247.780, 26.992],
+    ["M7", 250.480, 26.992],
+    ["M7", 253.180, 26.992],
+    ["M7", 255.880, 26.992],
+    ["M7", 258.580, 26.992],
+    ["M7", 261.280, 26.992],
+    ["M7", 263.980, 26.992],
+    ["M7", 266.680, 26.992],
+    ["M7", 269.380, 26.992],
+    ["M7", 272.080, 26.992],
+    ["M7", 274.780, 26.992],
+    ["M7", 277.480, 26.992],
+    ["M7", 280.180, 26.992],
+    ["M7", 282.880, 26.992],
+    ["M7", 285.580, 26.992],
+    ["M7", 288.280, 26.992],
+    ["M7", 290.980, 26.992],
+    ["M7", 293.680, 26.992],
+    ["M7", 296.380, 26.992],
+    ["M7", 299.080, 26.992],
+    ["M7", 301.780, 26.992],
+    ["M7", 304.480, 26.992],
+    ["M7", 307.180, 26.992],
+    ["M7", 309.880, 26.992],
+    ["M7", 312.580, 26.992],
+    ["M7", 315.280, 26.992],
+    ["M7", 317.980, 26.992],
+    ["M7", 320.680, 26.992],
+    ["M7", 323.380, 26.992],
+    ["M7", 326.080, 26.992],
+    ["M7", 2.080, 68.977],
+    ["M7", 4.780, 68.977],
+    ["M7", 7.480, 68.977],
+    ["M7", 10.180, 68.977],
+    ["M7", 12.880, 68.977],
+    ["M7", 15.580, 68.977],
+    ["M7", 18.280, 68.977],
+    ["M7", 20.980, 68.977],
+    ["M7", 23.680, 68.977],
+    ["M7", 26.380, 68.977],
+    ["M7", 29.080, 68.977],
+    ["M7", 31.780, 68.977],
+    ["M7", 34.480, 68.977],
+    ["M7", 37.180, 68.977],
+    ["M7", 39.880, 68.977],
+    ["M7", 42.580, 68.977],
+    ["M7", 45.280, 68.977],
+    ["M7", 47.980, 68.977],
+    ["M7", 50.680, 68.977],
+    ["M7", 53.380, 68.977],
+    ["M7", 56.080, 68.977],
+    ["M7", 58.780, 68.977],
+    ["M7", 61.480, 68.977],
+    ["M7", 64.180, 68.977],
+    ["M7", 66.880, 68.977],
+    ["M7", 69.580, 68.977],
+    ["M7", 72.280, 68.977],
+    ["M7", 74.980, 68.977],
+    ["M7", 77.680, 68.977],
+    ["M7", 80.380, 68.977],
+    ["M7", 83.080, 68.977],
+    ["M7", 85.780, 68.977],
+    ["M7", 88.480, 68.977],
+    ["M7", 91.180, 68.977],
+    ["M7", 93.880, 68.977],
+    ["M7", 96.580, 68.977],
+    ["M7", 99.280, 68.977],
+    ["M7", 101.980, 68.977],
+    ["M7", 104.680, 68.977],
+    ["M7", 107.380, 68.977],
+    ["M7", 110.080, 68.977],
+    ["M7", 112.780, 68.977],
+    ["M7", 115.480, 68.977],
+    ["M7", 118.180, 68.977],
+    ["M7", 120.880, 68.977],
+    ["M7", 123.580, 68.977],
+    ["M7", 126.280, 68.977],
+    ["M7", 128.980, 68.977],
+    ["M7", 131.680, 68.977],
+    ["M7", 134.380, 68.977],
+    ["M7", 137.080, 68.977],
+    ["M7", 139.780, 68.977],
+    ["M7", 142.480, 68.977],
+    ["M7", 145.180, 68.977],
+    ["M7", 147.880, 68.977],
+    ["M7", 150.580, 68.977],
+    ["M7", 153.280, 68.977],
+    ["M7", 155.980, 68.977],
+    ["M7", 158.680, 68.977],
+    ["M7", 161.380, 68.977],
+    ["M7", 164.080, 68.977],
+    ["M7", 166.780, 68.977],
+    ["M7", 169.480, 68.977],
+    ["M7", 172.180, 68.977],
+    ["M7", 174.880, 68.977],
+    ["M7", 177.580, 68.977],
+    ["M7", 180.280, 68.977],
+    ["M7", 182.980, 68.977],
+    ["M7", 185.680, 68.977],
+    ["M7", 188.380, 68.977],
+    ["M7", 191.080, 68.977],
+    ["M7", 193.780, 68.977],
+    ["M7", 196.480, 68.977],
+    ["M7", 199.180, 68.977],
+    ["M7", 201.880, 68.977],
+    ["M7", 204.580, 68.977],
+    ["M7", 207.280, 68.977],
+    ["M7", 209.980, 68.977],
+    ["M7", 212.680, 68.977],
+    ["M7", 215.380, 68.977],
+    ["M7", 218.080, 68.977],
+    ["M7", 220.780, 68.977],
+    ["M7", 223.480, 68.977],
+    ["M7", 226.180, 68.977],
+    ["M7", 228.880, 68.977],
+    ["M7", 231.580, 68.977],
+    ["M7", 234.280, 68.977],
+    ["M7", 236.980, 68.977],
+    ["M7", 239.680, 68.977],
+    ["M7", 242.380, 68.977],
+    ["M7", 245.080, 68.977],
+    ["M7", 247.780, 68.977],
+    ["M7", 250.480, 68.977],
+    ["M7", 253.180, 68.977],
+    ["M7", 255.880, 68.977],
+    ["M7", 258.580, 68.977],
+    ["M7", 261.280, 68.977],
+    ["M7", 263.980, 68.977],
+    ["M7", 266.680, 68.977],
+    ["M7", 269.380, 68.977],
+    ["M7", 272.080, 68.977],
+    ["M7", 274.780, 68.977],
+    ["M7", 277.480, 68.977],
+    ["M7", 280.180, 68.977],
+    ["M7", 282.880, 68.977],
+    ["M7", 285.580, 68.977],
+    ["M7", 288.280, 68.977],
+    ["M7", 290.980, 68.977],
+    ["M7", 293.680, 68.977],
+    ["M7", 296.380, 68.977],
+    ["M7", 299.080, 68.977],
+    ["M7", 301.780, 68.977],
+    ["M7", 304.480, 68.977],
+    ["M7", 307.180, 68.977],
+    ["M7", 309.880, 68.977],
+    ["M7", 312.580, 68.977],
+    ["M7", 315.280, 68.977],
+    ["M7", 317.980, 68.977],
+    ["M7", 320.680, 68.977],
+    ["M7", 323.380, 68.977],
+    ["M7", 326.080, 68.977]
 ]
 
 # SCAN
