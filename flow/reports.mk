@@ -33,5 +33,5 @@ vt_report: | $(REPORT_DIR)
 	$(call pnr_run,$(FLOW_DIR)/report_vt.tcl,$(REPORT_DIR)/vt.log)
 	CHECK_DB=$(REPORT_DB) $(call pnr_run,$(FLOW_DIR)/check_floorplan.tcl,$(REPORT_DIR)/floorplan.log)
 	{ echo; echo "Outline and utilization, flow/check_floorplan.tcl on the same database:"; \
-	  grep -E '^(ok|FAIL) +(settings|aspect|utilization) |passed' $(REPORT_DIR)/floorplan.log; } >> $(REPORT_DIR)/vt.txt
+	  grep -E '^(ok|FAIL) +(outline|aspect|utilization) |passed' $(REPORT_DIR)/floorplan.log; } >> $(REPORT_DIR)/vt.txt
 	cat $(REPORT_DIR)/vt.txt

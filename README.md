@@ -14,55 +14,64 @@ AXI4-Stream. It is one flat ASAP7 hard macro with one clock at 1.41 GHz (709 ps)
 
 ## Targets and results
 
-Figures come from commit `f938182` (RTL of `aba6f3e`): the layout flow run into
-`build/flow` and the whole sign-off run `signoff run signoff/centaury_prs.toml`, whose
-figures are in `runs/signoff.csv`. The layout reports come from the same flow on
-`c878f85`, whose layout differs only by the renamed scan tie net (`runs/`). Timing
-through the SRAMs rests on their typical-only views and is an estimate, and so are
-power and IR drop.
+Figures come from commit `faecd9d`: the layout flow run into `build/flow` and the
+whole run of `make signoff`, which ran `signoff run signoff/centaury_prs.toml` and the
+project's own checks on that layout. The sign-off figures are in `runs/signoff.csv`
+and the layout reports in `runs/reports-02-frozen-outline.rst`. Timing through the
+SRAMs rests on their typical-only views and is an estimate, and so are power and IR
+drop.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner setup | 709 ps, 20 ps uncertainty, 5% OCV | +20.5 ps | sign-off `slack` |
-| Hold, fast corner | 10 ps uncertainty | +7.2 ps | sign-off `slack` |
-| Scan shift mode | 10 ns | setup +5.67 ns, hold +7.2 ps | sign-off `slack` |
-| Port budgets and port-register skew | 30 ps from the mean | -9.9 to +5.6 ps | sign-off `clocks`, `make clock_report` |
-| SLVT share | at most 35% | 23.2% | `make vt_report` |
-| Outline | 4:1 strip, 62% | core 327.24 x 81.81 um (4.0:1), 62% at synthesis, 71.3% placed | `make vt_report` |
-| Fixed-latency path | at most 36 stages beyond storage | 32, equal to the model; worst stage +17.4 ps | `make latency_report` |
+| Clock, slow corner setup | 709 ps, 20 ps uncertainty, 5% OCV | +14.0 ps | sign-off `slack` |
+| Hold, fast corner | 10 ps uncertainty | +6.6 ps | sign-off `slack` |
+| Scan shift mode | 10 ns | setup +5.65 ns, hold +6.6 ps | sign-off `slack` |
+| Port budgets and port-register skew | 30 ps from the mean | -2.8 to +9.3 ps | sign-off `clocks`, `make clock_report` |
+| SLVT share | at most 35% | 25.8% | `make vt_report` |
+| Outline | 4:1 strip, 62% | core 327.24 x 81.81 um (4.0:1), 62.1% at synthesis, 70.4% placed | sign-off `placement`, `make flow_check` |
+| Fixed-latency path | at most 36 stages beyond storage | 32, equal to the model; worst stage +1.8 ps | `make latency_report` |
 | Control-register fanout | at most 24 | 24 | `make fanout_report` |
 | Sustained rate | one profile per 512 cycles, no stall | 512 cycles, 0 stall cycles | bench `workload` |
-| Static IR drop | 3% per rail | VDD 6.27%, VSS 7.57% (**open**) | sign-off `ir` |
-| Size | about 82,000 cells | 70,679 synthesized, 80,447 placed logic cells | sign-off `size`, `runs/` |
+| Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 2.46% (17.2 mV) | sign-off `ir` |
+| Size | about 82,000 cells | 70,679 synthesized, 79,833 placed logic cells | sign-off `size`, `layout` |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
 | Coverage, mutants | 90%, 85% and 70% | 100% lines, 99.7% branches; 28 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
-| Equivalence, gate-level simulation | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
+| Equivalence, gate-level simulation | pass | pass | sign-off `equiv`, `rtl`, `gatesim`; `make equiv` |
+| Reset and scan | no unknown control output after 6 edges; every chain shifts | pass | `make reset_x reset_random scan_shift` |
 
-Die 329.40 x 83.97 um (27,660 um2). Power on the workload is 231 mW.
+Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 230 mW, 186 mW of it in the macros.
 
 ## State
 
-The design is **not signed off**. The last whole run ends in SIGNOFF FAIL on one
-check, the static IR drop, which stands in `signoff/pending` with its figure. Every other
-check passed: lock, design, bench, coverage, mutants, gate-level simulation, size,
-equivalence, the RTL comparison, structure, crossings, placement, macros, grid,
-routing, power, DRC, LVS, corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions and goals (antenna, frozen, rebuilt, levels, faults and record
-had nothing to judge).
+The design is **signed off**. The whole run of `make signoff` on the layout of
+`faecd9d` ended in SIGNOFF PASS, with 29 checks passed and frozen, antenna, rebuilt,
+levels and faults not applicable, and the project's own checks passed
+(`runs/signoff-02-frozen-outline.rst`, `runs/reports-02-frozen-outline.rst`).
+`signoff/pending` is empty.
+
+The RTL is frozen at commit `aba6f3e`, the last to change `rtl/`. The outline is
+frozen with it: die 329.40 x 83.97 um (27,659.7 um2), core 327.24 x 81.81 um, set in
+`flow/settings.tcl` and held by the floorplan check. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+There is one level, so flat timing across a hierarchy does not apply.
 
 Closed: the specification and review table, the reference model and cases, the RTL at
-full size with two lanes, the testbench, constraints by mode, the flow from synthesis
-to GDS with scan, clock tree, routing and an ECO stage, the hand-off views, and the
-project's own checks (four-state reset, scan shift, latency, fanout, clock, Vt and
-floorplan reports, flow gate).
+full size with two lanes, the testbench with coverage and mutants in CI, constraints by
+mode, the flow from synthesis to GDS with scan, clock tree, routing and an ECO stage,
+the power grid for the 3% drop, the hand-off views, and the project's own checks
+(four-state and random-start reset, scan shift with the `scan_en` timing rule, latency,
+fanout, clock, Vt and floorplan reports, flow gate).
 
-Open:
+Open and known weaknesses:
 
-- Static IR drop over 3% (`signoff/pending`). The power grid has not yet been redrawn
-  for it.
-- The RTL is not yet frozen. Two mutants survive that change nothing at the ports
-  (`tb/README.rst`). The four-state reset check does not reach the gated registers of
-  R9, which rest on the gate-level runs from all ones.
+- Two mutants survive that change nothing at the ports: a counter constant and a
+  clock gate's test enable stuck at 1 (`tb/README.rst`).
+- Equivalence removes the layout's register copies before it compares. A copy that
+  starts unlike its source while its clock gate stays closed is covered only by
+  gate-level simulation from random and all-ones starts.
+- The macros have typical-only views and no layout, so timing through their pins,
+  power and IR drop are estimates, and the DRC deck sees them as black boxes.
 
 ## Layout of the repository
 
@@ -85,7 +94,8 @@ The test command is `make ci`. It runs the model's self-checks, the sign-off
 command's lock, design, bench, coverage and mutant checks, the layout flow from
 synthesis to GDS at full size, the floorplan check and the flow gate, the early
 sign-off on the placed design, the equivalence of the final netlist with the RTL,
-the layout reports, and the four-state reset and scan shift simulations.
+the layout reports, and the four-state reset, random-start reset and scan shift
+simulations.
 `make signoff` adds the whole sign-off run, and `make views` writes the hand-off
 views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) to `build/views/`.
 
