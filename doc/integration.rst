@@ -70,6 +70,52 @@ Clock, reset and scan
   the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge. It must
   change at least 1.418 ns before the next rising edge of ``clk``.
 
+Timing views
+------------
+
+``make views`` writes the hand-off views from the routed database and its extracted
+parasitics: the GDS, the LEF, the netlist, the SPEF, the functional SDC, and a Liberty
+view at each of SS and FF. Each Liberty view is written in a session with only its own
+corner loaded, because a session with both corners gives the fast view the slow
+clock-to-output and hides hold misses at the modem. The views describe the functional
+mode, with ``scan_en`` held low.
+
+Every arc is measured from the ``clk`` pin of the macro, so it includes the block's
+own clock tree. The ``clk`` pin carries that tree as ``min_clock_tree_path`` and
+``max_clock_tree_path``, and the modem's tree should treat the pin as a sink with this
+insertion delay. The RE stream inputs need their data held about 100 ps after the
+edge at the pin, which is more than a register's clock-to-output, so a ``clk`` that
+reached the pin together with the demodulator's registers would miss hold there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, smallest input slew and load
+     - SS
+     - FF
+   * - Clock tree insertion, min to max
+     - 283 to 331 ps
+     - 172 to 201 ps
+   * - ``clk`` to ``res_tvalid``
+     - 416 ps
+     - 243 ps
+   * - ``clk`` to ``re_tready``
+     - 482 ps
+     - 271 ps
+   * - Hold at ``re_tvalid``
+     - 105 ps
+     - 101 ps
+   * - Minimum period in the view
+     - 707.2 ps
+     - 414.3 ps
+
+These figures come from ``make views`` on the layout of commit ``faecd9d``. A view's
+minimum period is the clock period less the worst internal setup slack under the SDC's
+uncertainty and derates. The views use the flow's own extraction, in which that slack
+is +1.8 ps at SS, against +14.0 ps in sign-off's extraction. The
+functional SDC gives every input a ``BUFx2`` driver. We also wrote the FF view from a
+copy of it without that driver, and the two files were identical.
+
 Estimates
 ---------
 
