@@ -75,3 +75,8 @@ max = 512
 [[goal]]
 figure = "bench_re_stall_cycles"  # cycles with re_tvalid high and re_tready low inside those slots
 max = 0
+
+# OUTLINE, frozen with the RTL: die 329.40 x 83.97 um, a 4:1 strip at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27660
