@@ -71,7 +71,12 @@ $(eval $(call layout,final,$(FLOW_BUILD)/6_2_eco.odb,$(FLOW_BUILD)/final/$(FLOW_
 $(FLOW_BUILD)/final/$(FLOW_TOP).gds: | $(FLOW_BUILD)/final
 
 # CHECK
-flow_check: $(FLOW_BUILD)/3_place.odb
+# KEEP_BUILD=1 checks the database as it is, without bringing it up to date first. A copy of the
+# build that holds only the files a check reads needs it.
+KEEP_BUILD ?=
+kept = $(if $(KEEP_BUILD),,$(1))
+
+flow_check: $(call kept,$(FLOW_BUILD)/3_place.odb)
 	$(call pnr_run,$(FLOW_DIR)/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan.log)
 
 # RESULTS GATE
@@ -80,10 +85,18 @@ flow_check: $(FLOW_BUILD)/3_place.odb
 GATE_BUILD ?= $(FLOW_ROOT)/build/flow_gate
 GATE_PENDING ?= $(FLOW_ROOT)/signoff/pending
 
-flow_gate: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+flow_gate: $(call kept,$(FLOW_BUILD)/final/$(FLOW_TOP).gds)
 	mkdir -p $(GATE_BUILD)
 	GATE_PENDING=$(GATE_PENDING) $(call pnr_run,$(FLOW_DIR)/check_results.tcl,$(GATE_BUILD)/check_results.log)
 	@grep -E '^(ok|pending|FAIL) |^[0-9]+ passed' $(GATE_BUILD)/check_results.log
+
+# BAD INPUT
+# CASE is a script of tests/cases, applied in place to CASE_DB for a planted fault.
+CASE_DB ?= $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+
+.PHONY: apply_case
+apply_case:
+	CASE=$(abspath $(CASE)) CASE_DB=$(abspath $(CASE_DB)) $(call pnr_run,$(FLOW_DIR)/apply_case.tcl,$(CASE_DB).case.log)
 
 # EQUIVALENCE
 include $(TOOLS_DIR)/equiv.mk

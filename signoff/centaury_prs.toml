@@ -534,3 +534,79 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# PLANTED FAULTS
+# Each of the project's own checks, run on a copy in which one bad input of tests/cases is
+# planted. The database cases edit the copy's built database, which the check then reads as it
+# is (KEEP_BUILD=1).
+[[fault]]
+name = "reset_x_no_reset"
+patch = "tests/cases/reset_x_no_reset.patch"
+command = "make reset_x"
+says = "RESET_X FAIL"
+
+[[fault]]
+name = "reset_random_detector_state"
+patch = "tests/cases/reset_random_detector_state.patch"
+command = "make reset_random"
+says = "RESET_X FAIL"
+release = true
+
+[[fault]]
+name = "scan_shift_swapped_links"
+build = "python3 tests/cases/scan_swap_links.py build/flow/final/centaury_prs.v"
+command = "make scan_shift"
+says = "SCAN_CHAINS FAIL"
+needs = ["build/flow/final/centaury_prs.v", "build/flow/final/centaury_prs.def"]
+release = true
+
+[[fault]]
+name = "scan_shift_late_enable"
+patch = "tests/cases/scan_en_late.patch"
+command = "make scan_shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/flow/final/centaury_prs.v", "build/flow/final/centaury_prs.def"]
+release = true
+
+[[fault]]
+name = "floorplan_pin_on_north"
+build = "make apply_case CASE=tests/cases/pin_on_north.tcl CASE_DB=build/flow/3_place.odb"
+command = "make flow_check KEEP_BUILD=1"
+says = "FAIL pin_sides"
+needs = ["build/flow/3_place.odb"]
+
+[[fault]]
+name = "flow_gate_open_net"
+build = "make apply_case CASE=tests/cases/gate_open_net.tcl"
+command = "make flow_gate KEEP_BUILD=1"
+says = "FAIL     routing"
+needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
+release = true
+
+[[fault]]
+name = "latency_extra_stage"
+build = "make apply_case CASE=tests/cases/latency_extra_stage.tcl"
+command = "make latency_report"
+says = "the model's FIXED_LATENCY is 32"
+needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
+
+[[fault]]
+name = "fanout_merged_select"
+build = "make apply_case CASE=tests/cases/fanout_merged_select.tcl"
+command = "make fanout_report"
+says = "drives"
+needs = ["build/flow/final/centaury_prs.odb"]
+
+[[fault]]
+name = "clock_late_port_register"
+build = "make apply_case CASE=tests/cases/clock_late_port_register.tcl"
+command = "make clock_report"
+says = "ps from the mean arrival"
+needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
+
+[[fault]]
+name = "vt_slvt_swap"
+build = "make apply_case CASE=tests/cases/vt_slvt_swap.tcl"
+command = "make vt_report"
+says = "over the cap of 35%"
+needs = ["build/flow/final/centaury_prs.odb"]
