@@ -546,6 +546,12 @@ command = "make reset_x"
 says = "RESET_X FAIL"
 
 [[fault]]
+name = "clock_gate_test_enable"
+patch = "tests/cases/clock_gate_test_enable.patch"
+command = "make reset_x"
+says = "gated clock rose"
+
+[[fault]]
 name = "reset_random_detector_state"
 patch = "tests/cases/reset_random_detector_state.patch"
 command = "make reset_random"

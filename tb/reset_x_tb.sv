@@ -10,6 +10,7 @@ module reset_x_tb;
   localparam int CHECK_CYCLES = 4000;
   localparam int REPORT_LIMIT = 10;
   localparam int REPORT_WORDS = 4;
+  localparam int GATES = 3;
 
   // TRAFFIC SETTINGS
   localparam logic [2:0]  TRP = 3'd5;
@@ -29,6 +30,7 @@ module reset_x_tb;
   logic [63:0] res_tdata;
   logic        res_tlast;
   logic        res_tvalid;
+  logic        scan_en = 1'b0;
   logic [15:0] scan_out;
 
   centaury_prs dut (
@@ -43,7 +45,7 @@ module reset_x_tb;
     .res_tlast  (res_tlast),
     .res_tvalid (res_tvalid),
     .res_tready (1'b1),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .scan_in    (16'd0),
     .scan_out   (scan_out)
   );
@@ -65,6 +67,25 @@ module reset_x_tb;
       $display("%s", message);
     failures++;
   endtask
+
+  // CLOCK GATES
+  localparam string GATE_NAME [GATES] = '{"u_fft.u_clock_gate", "u_back.u_accumulator.u_clock_gate",
+                                          "u_back.u_detector.u_clock_gate"};
+
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_clock;
+
+  assign gate_enable = {dut.u_back.u_detector.u_clock_gate.enable,
+                        dut.u_back.u_accumulator.u_clock_gate.enable,
+                        dut.u_fft.u_clock_gate.enable};
+  assign gate_clock = {dut.u_back.u_detector.u_clock_gate.gated_clk,
+                       dut.u_back.u_accumulator.u_clock_gate.gated_clk,
+                       dut.u_fft.u_clock_gate.gated_clk};
+
+  int clock_edges = 0;
+  int gate_closed [GATES] = '{default: 0};
+  int gate_bad_edges [GATES] = '{default: 0};
+  int gate_first_bad_edge [GATES] = '{default: -1};
 
   // TRAFFIC
   // One NR slot of two 256-RE symbols on TRP 5, which runs the transform, the accumulator
@@ -188,6 +209,21 @@ module reset_x_tb;
     else
       $display("%0d beats taken, report received at edge %0d", beats_sent, report_edge);
 
+    // CLOCK GATES
+    // These lines are printed whatever the failure count, so that every gate shows.
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_closed[g] == 0)
+        $display("clock gate %s: closed in 0 cycles, never seen closed", GATE_NAME[g]);
+      else if (gate_bad_edges[g] > 0)
+        $display("clock gate %s: closed in %0d cycles, gated clock rose in %0d of them, first at edge %0d",
+                 GATE_NAME[g], gate_closed[g], gate_bad_edges[g], gate_first_bad_edge[g]);
+      else
+        $display("clock gate %s: closed in %0d cycles, no edge while closed", GATE_NAME[g],
+                 gate_closed[g]);
+      if (gate_closed[g] == 0 || gate_bad_edges[g] > 0)
+        failures++;
+    end
+
     if (failures > REPORT_LIMIT)
       $display("%0d more failures not shown", failures - REPORT_LIMIT);
     if (failures == 0) begin
@@ -196,6 +232,42 @@ module reset_x_tb;
       $error("RESET_X FAIL: %0d failures", failures);
     end
     $finish;
+  end
+
+  // CLOCK GATE CHECK
+  // The functional enable alone is latched here, while clk is low as in the cell. The test enable
+  // is left out, because a gate that it holds open in a functional cycle must fail.
+  always @(posedge clk)
+    clock_edges++;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_check
+    logic latched;
+    logic judged;
+    bit   rose = 1'b0;
+
+    always @(clk or gate_enable[g]) begin
+      if (clk === 1'b0)
+        latched = gate_enable[g];
+    end
+
+    always @(posedge clk)
+      judged = scan_en === 1'b0 ? latched : 1'bx;
+
+    always @(posedge gate_clock[g])
+      rose = 1'b1;
+
+    // An unknown enable is not judged
+    always @(negedge clk) begin
+      if (judged === 1'b0) begin
+        gate_closed[g]++;
+        if (rose) begin
+          if (gate_bad_edges[g] == 0)
+            gate_first_bad_edge[g] = clock_edges - reset_edges - 1;
+          gate_bad_edges[g]++;
+        end
+      end
+      rose = 1'b0;
+    end
   end
 
 endmodule
