@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/centaury_prs.toml
 SIGNOFF_JOBS := 4
 PYTHON := python3
 
-.PHONY: ci model cases bench early signoff views
+.PHONY: ci model cases bench early signoff release views
 
 # MODEL AND CASES
 model:
@@ -35,6 +35,13 @@ ci: model bench final flow_check flow_gate early equiv reports reset_x reset_ran
 # The whole run needs about 36 GB, so nothing else runs beside it.
 signoff: final equiv reports reset_x reset_random scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# RELEASE
+# The same run with the release bars: nothing may be open, the faults marked for a release are
+# planted too, and mutants are judged by the design's own bench alone. It starts from a clean
+# checkout with build/ empty, and cannot record.
+release: final equiv reports reset_x reset_random scan_shift
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 # HAND-OFF VIEWS
 VIEW_DIR := $(abspath build/views)
