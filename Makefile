@@ -44,12 +44,46 @@ release: final equiv reports reset_x reset_random scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 # HAND-OFF VIEWS
+# Every view comes from the signed-off database in build/flow/final, with the two routed-database
+# reports made fresh beside it.
 VIEW_DIR := $(abspath build/views)
+VIEW_READ_DIR := $(abspath build/views_read)
+VIEW_ENV = VIEW_DIR=$(VIEW_DIR) VIEW_READ_DIR=$(VIEW_READ_DIR)
+PYTHON_EXE ?= python3
 
-views: final
+.PHONY: views_read
+
+views: final reports
+	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(abspath constraints/func.sdc) \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(abspath constraints/func.sdc) $(VIEW_ENV) \
 	  $(call pnr_run,$(FLOW_DIR)/views.tcl,$(VIEW_DIR)/views_$$corner.log) || exit 1; \
 	done
-	cp $(FLOW_BUILD)/final/$(FLOW_TOP).gds $(FLOW_BUILD)/final/$(FLOW_TOP).v $(FLOW_BUILD)/final/$(FLOW_TOP).spef $(VIEW_DIR)/
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_SDC=$(abspath constraints/$$mode.sdc) $(VIEW_ENV) \
+	  $(call pnr_run,$(FLOW_DIR)/views_sdc.tcl,$(VIEW_DIR)/views_$$mode.log) || exit 1; \
+	done
+	cp $(addprefix $(FLOW_BUILD)/final/$(FLOW_TOP).,gds v spef) $(VIEW_DIR)/
+	cp $(REPORT_DIR)/latency.txt $(REPORT_DIR)/fanout.txt $(VIEW_DIR)/
+	@grep -h '^supply ' $(VIEW_DIR)/views_SS.log
+	@ls $(VIEW_DIR)
+
+# Reads the views as they stand: the abstract and each model under a small top, the netlist, SPEF
+# and each mode's SDC in flat timing, and the GDS in KLayout.
+views_read:
+	rm -rf $(VIEW_READ_DIR)
+	mkdir -p $(VIEW_READ_DIR)
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner $(VIEW_ENV) \
+	  $(call pnr_run,$(FLOW_DIR)/views_read.tcl,$(VIEW_READ_DIR)/timing_$$corner.log) || exit 1; \
+	done
+	cat $(VIEW_READ_DIR)/timing_SS.txt $(VIEW_READ_DIR)/timing_FF.txt
+	for corner in SS FF; do for mode in func shift; do \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEW_ENV) \
+	  $(call pnr_run,$(FLOW_DIR)/views_flat.tcl,$(VIEW_READ_DIR)/flat_$${corner}_$$mode.log) || exit 1; \
+	done; done
+	grep -E '^(worst slack|tns|Found|SRAM pins|port )' $(VIEW_READ_DIR)/flat_*.log
+	$(PYTHON_EXE) $(FLOW_DIR)/views_gds.py $(VIEW_DIR)/$(FLOW_TOP).gds $(VIEW_DIR)/$(FLOW_TOP).lef \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(VIEW_READ_DIR)/gds.txt || { cat $(VIEW_READ_DIR)/gds.txt; exit 1; }
+	cat $(VIEW_READ_DIR)/gds.txt

@@ -24,7 +24,7 @@ carry no signal pins. The outline is frozen with the RTL: the die is 329.40 um b
    * - north, south
      - none
 
-Signal pins are on M4 to M7, and the block routes on M1 to M7. M8 and M9 over the
+Signal pins are on M4, and the block routes on M1 to M7. M8 and M9 over the
 block belong to the modem's grid.
 
 Supply
@@ -70,22 +70,118 @@ Clock, reset and scan
   the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge. It must
   change at least 1.418 ns before the next rising edge of ``clk``.
 
-Timing views
-------------
+Views
+-----
 
-``make views`` writes the hand-off views from the routed database and its extracted
-parasitics: the GDS, the LEF, the netlist, the SPEF, the functional SDC, and a Liberty
-view at each of SS and FF. Each Liberty view is written in a session with only its own
-corner loaded, because a session with both corners gives the fast view the slow
-clock-to-output and hides hold misses at the modem. The views describe the functional
-mode, with ``scan_en`` held low.
+``make views`` writes the hand-off views into ``build/views`` from the signed-off routed
+database in ``build/flow/final`` (the layout built on ``faecd9d``) and its extracted
+parasitics. It runs ``make reports`` first, so the two routed-database reports always come
+from the same database as the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner
+     - Parasitics
+     - Mode
+   * - ``centaury_prs.gds``
+     - layout, with the kit's standard cells merged
+     - all
+     -
+     -
+   * - ``centaury_prs.lef``
+     - abstract: outline, signal and supply pins, obstructions
+     - all
+     -
+     -
+   * - ``centaury_prs.v``
+     - routed netlist, with the scan chains
+     - all
+     -
+     -
+   * - ``centaury_prs.spef``
+     - parasitics of every routed net
+     - SS and FF
+     - flow extraction
+     -
+   * - ``centaury_prs_SS.lib``
+     - timing model
+     - SS, 0.63 V, 100 C
+     - flow extraction
+     - func
+   * - ``centaury_prs_FF.lib``
+     - timing model
+     - FF, 0.77 V, 0 C
+     - flow extraction
+     - func
+   * - ``centaury_prs_func.sdc``
+     - block constraints, 709 ps
+     - SS
+     - flow extraction
+     - func
+   * - ``centaury_prs_shift.sdc``
+     - block constraints, 10 ns
+     - SS
+     - flow extraction
+     - shift
+   * - ``latency.txt``
+     - worst setup slack of each stage of the fixed-latency path, cycle count against the
+       reference model
+     - SS
+     - flow extraction
+     - func
+   * - ``fanout.txt``
+     - loads of every register after cloning
+     -
+     -
+     -
+
+ASAP7 has one set of extraction rules, so one SPEF serves both corners. Sign-off extracts
+the layout again with its own rules, which gave the worst functional setup path +14.0 ps at
+SS, against +1.8 ps in the flow's extraction that the views carry.
+
+GDS and abstract
+~~~~~~~~~~~~~~~~
+
+The kit has no layout for its SRAM macros, so the GDS holds them as empty cells at their
+placed positions. These black boxes must be replaced by the real macros' layouts in the chip
+GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Instances
+   * - ``fakeregfile_128x64``
+     - 10
+   * - ``fakeregfile_64x64``
+     - 4
+   * - ``fakeregfile_32x46``
+     - 2
+   * - ``fakeram_256x64``
+     - 4
+
+The abstract has the size of the die (329.40 um by 83.97 um). Its signal pins are on M4 at
+the west and east edges, and every M7 strap of the grid (121 for each net) is a pin shape of
+``VDD`` (``USE POWER``) or ``VSS`` (``USE GROUND``). M1 to M7 and the cells' implant layers
+are obstructed over the placed area.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session with only its own corner loaded, because a session
+with both corners gives the fast view the slow clock-to-output and hides hold misses at the
+modem. The models are written from the functional SDC without its ``set_driving_cell`` lines,
+since a model counts the driver of every input, ``clk`` included, into its arcs. They
+describe the functional mode, with ``scan_en`` held low.
 
 Every arc is measured from the ``clk`` pin of the macro, so it includes the block's
 own clock tree. The ``clk`` pin carries that tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and the modem's tree should treat the pin as a sink with this
-insertion delay. The RE stream inputs need their data held about 100 ps after the
-edge at the pin, which is more than a register's clock-to-output, so a ``clk`` that
-reached the pin together with the demodulator's registers would miss hold there.
+insertion delay. A view's minimum period is the clock period less the worst internal setup
+slack under the SDC's uncertainty and derates.
 
 .. list-table::
    :header-rows: 1
@@ -109,18 +205,76 @@ reached the pin together with the demodulator's registers would miss hold there.
      - 707.2 ps
      - 414.3 ps
 
-These figures come from ``make views`` on the layout of commit ``faecd9d``. A view's
-minimum period is the clock period less the worst internal setup slack under the SDC's
-uncertainty and derates. The views use the flow's own extraction, in which that slack
-is +1.8 ps at SS, against +14.0 ps in sign-off's extraction. The
-functional SDC gives every input a ``BUFx2`` driver. We also wrote the FF view from a
-copy of it without that driver, and the two files were identical.
+Hold at the inputs
+~~~~~~~~~~~~~~~~~~
+
+The RE stream inputs and ``res_tready`` need their data held after the edge at the ``clk``
+pin for longer than a register's clock-to-output, so a ``clk`` that reached the pin together
+with the modem's registers would miss hold there. We read the models under a small top with
+a register on every stream pin. With the top's registers clocked at the model's early and late
+insertion, as the block's own registers are, every pin met its budget with positive setup and
+hold at both corners. With the pin and the top's registers on one edge, the RE inputs missed
+hold by up to 99 ps and ``res_tready`` by up to 130 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Hold at the pin, SS
+     - Hold at the pin, FF
+     - Least advance of the pin, SS
+     - Least advance of the pin, FF
+   * - RE stream (worst ``re_tdata[6]``)
+     - 139 ps
+     - 117 ps
+     - 153 ps
+     - 129 ps
+   * - ``res_tready``
+     - 198 ps
+     - 131 ps
+     - 208 ps
+     - 141 ps
+
+The advance is how far the edge at the ``clk`` pin must come ahead of the early edge at the
+modem's registers when the data may change right at that edge, as the specification's
+minimum input delay of 0 allows. Flat timing of the delivered netlist and SPEF gives the
+inputs 7 to 15 ps less hold than the models do, so the modem should keep 15 ps more advance than
+the table gives. A modem tree balanced to the model's insertion gives an advance of at least
+172 ps at FF and 283 ps at SS, which covers both inputs with that margin. A modem that clocks
+the pin later than that must add the difference as delay on each of these inputs.
+
+Constraints
+~~~~~~~~~~~
+
+The two SDC files are ``constraints/func.sdc`` and ``constraints/shift.sdc`` as the timer
+reads them on the routed layout at SS. Each port budget therefore names its reference
+register, the register whose clock arrival is nearest the mean of all registers. Sign-off
+picks that register again in its own extraction, which can be a neighbour of the one named
+here.
+
+The 128x64 register file abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout and sign-off read a derived copy of the kit's ``fakeregfile_128x64`` abstract,
+which ``flow/flow.mk`` writes to ``build/flow/views/fakeregfile_128x64.lef``. In the kit's
+abstract the M4 supply bars start at x = 0.048 um, 24 nm from the signal pins (x = 0 to
+0.024 um), and every fourth pin lies level with a bar. That is closer than M4 spacing allows,
+so every such pin was a router violation (3,349 in run ``route-01``, all at the pin edges of
+the 128x64 macros). The copy starts the bars 0.096 um in and ends them 0.096 um short of the
+far edge, as the kit's 64x64 and 32x46 abstracts do. Size, signal pins and obstructions are
+unchanged.
+
+The real macro's abstract must keep its supply metal at least that far from the signal pin
+edge (one M4 spacing and one wire), or the block must be routed again against it. Every
+view and figure here rests on the derived copy.
 
 Estimates
----------
+~~~~~~~~~
 
-The kit's SRAM views are typical-only and have no layout. Every timing figure that
-passes through an SRAM pin, every power figure that includes the macros, and the
-static drop are estimates for that reason. The macros are timed with a 10% derate,
-and the drop analysis uses the requirements' fixed macro powers in place of a
-characterized figure.
+The kit's SRAM views are typical-only and have no layout. Every timing figure that passes
+through an SRAM pin, every power figure that includes the macros, and the static drop are
+estimates for that reason. The macros are timed with a 10% derate, and the drop analysis
+uses the requirements' fixed macro powers in place of a characterized figure. In the views
+this concerns the minimum period of both models, which covers the paths into and out of
+the SRAMs, and the starred stages of ``latency.txt``. No port path of either mode starts or
+ends at an SRAM pin, so the models' port arcs and checks do not rest on the SRAM views.
