@@ -6,10 +6,13 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_ROOT)/tools/tools.mk
 
-FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
-FLOW_TOP ?= centaury_prs
-FLOW_RTL ?= $(FLOW_ROOT)/rtl/prs_pkg.sv $(filter-out %/prs_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
-FLOW_SDC ?= $(FLOW_ROOT)/constraints/flow.sdc
+# These paths are exported, so they are set here and never taken from the environment. Sign-off
+# runs the own checks in copies of the project from inside make, and an inherited path would
+# point a copy at this checkout's build.
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+FLOW_TOP := centaury_prs
+FLOW_RTL := $(FLOW_ROOT)/rtl/prs_pkg.sv $(filter-out %/prs_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_SDC := $(FLOW_ROOT)/constraints/flow.sdc
 FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/report_vt.tcl $(FLOW_DIR)/limit_slvt.tcl $(FLOW_DIR)/report_fanout.tcl $(wildcard $(TOOLS_DIR)/hooks/*.tcl) $(FLOW_SDC)
 
 export FLOW_BUILD FLOW_DIR FLOW_SDC FLOW_TOP

@@ -3,10 +3,11 @@
 # read the database that the flow left and never rebuild it. REPORT_CASE names a script that edits
 # the design before the report, as the bad inputs in tests/cases do.
 
-REPORT_DIR ?= $(FLOW_ROOT)/build/reports
-REPORT_DB ?= $(FLOW_BUILD)/final/$(FLOW_TOP).odb
-REPORT_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
-REPORT_MODEL ?= $(FLOW_ROOT)/model/prs_model.py
+# Exported, so never taken from the environment (see FLOW_BUILD in flow/flow.mk).
+REPORT_DIR := $(FLOW_ROOT)/build/reports
+REPORT_DB := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+REPORT_SDC := $(FLOW_ROOT)/constraints/func.sdc
+REPORT_MODEL := $(FLOW_ROOT)/model/prs_model.py
 export REPORT_DIR REPORT_DB REPORT_SDC REPORT_MODEL
 
 .PHONY: reports latency_report fanout_report clock_report vt_report
