@@ -11,3 +11,5 @@ flow-03,aba6f3e,final,17.4,0.0,7.3,5,0,19086,70699
 signoff-01,f938182,final,20.5,0.0,7.2,,0,27660,80447
 flow-04,faecd9d,final,9.7,0.0,7.2,9,0,18851,70699
 signoff-02,faecd9d,final,14.0,0.0,6.6,,0,27660,79833
+release-a,75322ae,final,14.0,0.0,6.6,,0,27660,79833
+release-1.0,36d8232,final,14.0,0.0,6.6,,0,27660,79833
