@@ -41,7 +41,7 @@ The bar column gives the value that each figure was checked against, and by what
 | Control-register fanout | at most 24 loads | 24 | `make fanout_report` |
 | Sustained rate | 512 cycles a profile, 0 stall cycles | 512 cycles, 0 stall cycles | bench `workload`, sign-off `goals` |
 | Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 2.46% (17.2 mV) | sign-off `ir` |
-| Size | 1.5 times the planned cells at most | 70,679 synthesized, 79,833 placed logic cells | sign-off `size`, `placement` |
+| Size | about 82,000 placed cells; synthesized cells at most 164,000 (the locked ceiling) | 70,599 by sign-off's count (buffers and ties aside), 79,833 placed logic cells | sign-off `size`, `placement` |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | sign-off `mutants` |
