@@ -4,9 +4,7 @@ module prs_combine_buffer
 (
   input  logic clk,
   input  logic rst,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // COMBINER READS
   input  logic [LANES-1:0]      read_valid,
@@ -334,14 +332,38 @@ module prs_combine_buffer
         end
       end
 
-      always_ff @(posedge clk) begin
+      // The address and data registers load only for an access of their port, each port
+      // behind a clock gate of its own. The macro ignores them in other cycles.
+      logic read_clk;
+      logic write_clk;
+
+      prs_clock_gate u_read_clock_gate (
+        .clk(clk),
+        .enable((|fill_read) || drain_read),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+      );
+
+      prs_clock_gate u_write_clock_gate (
+        .clk(clk),
+        .enable((|fill_write) || clear || clearing_all[0]),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+      );
+
+      always_ff @(posedge read_clk) begin
         read_address <= drain_word;
-        write_address <= clear_word;
-        write_data <= '0;
         for (int lane = LANES - 1; lane >= 0; lane--) begin
           if (fill_read[lane]) begin
             read_address <= read_word[lane];
           end
+        end
+      end
+
+      always_ff @(posedge write_clk) begin
+        write_address <= clear_word;
+        write_data <= '0;
+        for (int lane = LANES - 1; lane >= 0; lane--) begin
           if (fill_write[lane]) begin
             write_address <= write_word[lane];
             write_data <= write_sum[lane];

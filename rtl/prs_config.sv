@@ -4,9 +4,7 @@ module prs_config
 (
   input  logic        clk,
   input  logic        rst,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // HEAD OF THE STREAM
   input  logic        head_valid,
@@ -59,6 +57,8 @@ module prs_config
   assign request_slot = head_data[15:8];
 
   // CONTEXT WRITES
+  // Each beat of a context packet loads one field group of one TRP, so each group has a clock
+  // gate of its own and its registers need no hold path. The gates stay open in reset.
   wire context_beat = head_take && head_context;
   logic [2:0] packet_trp;                 // TRP named by beat 0 of this context packet
 
@@ -70,59 +70,111 @@ module prs_config
     end
   end
 
+  // The field registers take their data from a copy of the head that moves only on context
+  // beats, so that the RE stream does not toggle their inputs.
+  logic [63:0] context_data;
+
+  assign context_data = head_context ? head_data : 64'd0;
+
   context_t contexts [TRPS];
 
   for (genvar trp = 0; trp < TRPS; trp++) begin : g_context
-    wire write_first = context_beat && first && head_data[2:0] == trp;
-    wire write_second = context_beat && position == 2'd1 && packet_trp == trp;
-    wire write_third = context_beat && position == 2'd2 && packet_trp == trp;
+    logic [2:0] write;
+    logic [2:0] group_clk;
 
-    always_ff @(posedge clk) begin
+    assign write[0] = context_beat && first && head_data[2:0] == trp;
+    assign write[1] = context_beat && position == 2'd1 && packet_trp == trp;
+    assign write[2] = context_beat && position == 2'd2 && packet_trp == trp;
+
+    for (genvar group = 0; group < 3; group++) begin : g_gate
+      prs_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(rst | write[group]),
+        .test_enable(scan_en),
+        .gated_clk(group_clk[group])
+      );
+    end
+
+    // FIRST BEAT
+    logic [56:0] first_fields;
+
+    always_ff @(posedge group_clk[0]) begin
       if (rst) begin
-        contexts[trp] <= '0;
+        first_fields <= '0;
       end else begin
-        if (write_first) begin
-          contexts[trp].nr <= head_data[3];
-          contexts[trp].n_id <= head_data[15:4];
-          contexts[trp].comb <= head_data[19:16];
-          contexts[trp].symbols <= head_data[23:20];
-          contexts[trp].subcarriers <= head_data[33:24];
-          contexts[trp].seq_offset <= head_data[45:34];
-          contexts[trp].window_start <= head_data[55:46];
-          contexts[trp].shift <= head_data[59:56];
-        end
+        first_fields <= context_data[59:3];
+      end
+    end
 
-        if (write_second) begin
-          contexts[trp].frame_slots <= head_data[7:0];
-          contexts[trp].noise_word <= head_data[14:8];
-          contexts[trp].factor <= head_data[23:16];
-          for (int entry = 0; entry < 5; entry++) begin
-            contexts[trp].symbol_index[4*entry +: 4] <= head_data[24 + 8*entry +: 4];
-            contexts[trp].symbol_comb[4*entry +: 4] <= head_data[28 + 8*entry +: 4];
-          end
-        end
+    // SECOND BEAT
+    logic [22:0] second_fields;
+    logic [39:0] second_entries;
 
-        if (write_third) begin
-          for (int entry = 5; entry < SYMBOLS_MAX; entry++) begin
-            contexts[trp].symbol_index[4*entry +: 4] <= head_data[8*(entry-5) +: 4];
-            contexts[trp].symbol_comb[4*entry +: 4] <= head_data[8*(entry-5) + 4 +: 4];
-          end
-        end
+    always_ff @(posedge group_clk[1]) begin
+      if (rst) begin
+        second_fields <= '0;
+        second_entries <= '0;
+      end else begin
+        second_fields <= {context_data[23:16], context_data[14:0]};
+        second_entries <= context_data[63:24];
+      end
+    end
+
+    // THIRD BEAT
+    logic [55:0] third_entries;
+
+    always_ff @(posedge group_clk[2]) begin
+      if (rst) begin
+        third_entries <= '0;
+      end else begin
+        third_entries <= context_data[55:0];
+      end
+    end
+
+    // FIELDS
+    assign contexts[trp].nr = first_fields[0];
+    assign contexts[trp].n_id = first_fields[12:1];
+    assign contexts[trp].comb = first_fields[16:13];
+    assign contexts[trp].symbols = first_fields[20:17];
+    assign contexts[trp].subcarriers = first_fields[30:21];
+    assign contexts[trp].seq_offset = first_fields[42:31];
+    assign contexts[trp].window_start = first_fields[52:43];
+    assign contexts[trp].shift = first_fields[56:53];
+    assign contexts[trp].frame_slots = second_fields[7:0];
+    assign contexts[trp].noise_word = second_fields[14:8];
+    assign contexts[trp].factor = second_fields[22:15];
+
+    for (genvar entry = 0; entry < SYMBOLS_MAX; entry++) begin : g_entry
+      if (entry < 5) begin : g_second
+        assign contexts[trp].symbol_index[4*entry +: 4] = second_entries[8*entry +: 4];
+        assign contexts[trp].symbol_comb[4*entry +: 4] = second_entries[8*entry + 4 +: 4];
+      end else begin : g_third
+        assign contexts[trp].symbol_index[4*entry +: 4] = third_entries[8*(entry-5) +: 4];
+        assign contexts[trp].symbol_comb[4*entry +: 4] = third_entries[8*(entry-5) + 4 +: 4];
       end
     end
   end
 
   // RUN SELECT
-  // One copy of the one-hot select for every 11 context bits that it switches.
+  // One copy of the one-hot select for every 11 context bits that it switches. The copies load
+  // only at a start, behind a clock gate of their own.
   (* keep *) logic [TRPS-1:0] run_select [SELECT_COPIES];
 
   wire start_beat = head_take && head_start;
+  logic select_clk;
+
+  prs_clock_gate u_select_clock_gate (
+    .clk(clk),
+    .enable(rst | start_beat),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
 
   for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       if (rst) begin
         run_select[copy] <= '0;
-      end else if (start_beat) begin
+      end else begin
         run_select[copy] <= TRPS'(1) << head_data[2:0];
       end
     end

@@ -124,6 +124,7 @@ module prs_fft (
   ) u_commutator1 (
     .clk(gated_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .lane0_in(column1),
     .lane1_in(column1),
     .select(select[1]),
@@ -205,6 +206,7 @@ module prs_fft (
     ) u_commutator_in (
       .clk(gated_clk),
       .rst(rst),
+      .scan_en(scan_en),
       .lane0_in(stage_lane0[r-1]),
       .lane1_in(stage_lane1[r-1]),
       .select(select[ODD-1]),
@@ -242,6 +244,7 @@ module prs_fft (
     ) u_commutator_mid (
       .clk(gated_clk),
       .rst(rst),
+      .scan_en(scan_en),
       .lane0_in(odd_lane0),
       .lane1_in(odd_lane1),
       .select(select[ODD]),

@@ -6,6 +6,7 @@ module prs_fft_commutator #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic [2*BITS-1:0]        lane0_in,
   input  logic [2*BITS-1:0]        lane1_in,
   input  logic [SELECT_COPIES-1:0] select,   // bit log2(LENGTH) of the pair index
@@ -25,6 +26,7 @@ module prs_fft_commutator #(
   ) u_lane1_line (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_data(lane1_in),
     .out_data(lane1_delayed)
   );
@@ -42,6 +44,7 @@ module prs_fft_commutator #(
   ) u_lane0_line (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_data(lane0_switched),
     .out_data(lane0_out)
   );

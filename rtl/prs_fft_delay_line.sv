@@ -5,11 +5,12 @@ module prs_fft_delay_line #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] in_data,
   output logic [WIDTH-1:0] out_data
 );
 
-  if (LENGTH < 32) begin : g_flops
+  if (LENGTH < 4) begin : g_flops
 
     // SHIFT REGISTER
     logic [WIDTH-1:0] stage [LENGTH];
@@ -24,7 +25,67 @@ module prs_fft_delay_line #(
     assign out_data = stage[LENGTH-1];
 
     logic unused;
-    assign unused = rst;
+    assign unused = rst ^ scan_en;
+
+  end else if (LENGTH < 32) begin : g_ring
+
+    // A ring of LENGTH - 1 words, one written each cycle behind a clock gate of its own, so
+    // that a sample is clocked once on its way through. The output register takes each word
+    // in the cycle it is written again.
+    localparam int WORDS = LENGTH - 1;
+    localparam int HALF = (WIDTH + 1) / 2;
+
+    logic [WORDS-1:0] write_select;
+    (* keep *) logic [WORDS-1:0] read_select [2];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_select <= WORDS'(1);
+        read_select[0] <= WORDS'(1);
+        read_select[1] <= WORDS'(1);
+      end else begin
+        write_select <= {write_select[WORDS-2:0], write_select[WORDS-1]};
+        read_select[0] <= {write_select[WORDS-2:0], write_select[WORDS-1]};
+        read_select[1] <= {write_select[WORDS-2:0], write_select[WORDS-1]};
+      end
+    end
+
+    // WORDS
+    logic [WIDTH-1:0] word [WORDS];
+
+    for (genvar k = 0; k < WORDS; k++) begin : g_word
+      logic word_clk;
+
+      prs_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(write_select[k]),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word[k] <= in_data;
+      end
+    end
+
+    // READ
+    logic [WIDTH-1:0] word_out;
+    logic [WIDTH-1:0] out_q;
+
+    always_comb begin
+      word_out = '0;
+      for (int k = 0; k < WORDS; k++) begin
+        for (int b = 0; b < WIDTH; b++) begin
+          word_out[b] = word_out[b] | (read_select[b / HALF][k] & word[k][b]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      out_q <= word_out;
+    end
+
+    assign out_data = out_q;
 
   end else if (LENGTH >= 128) begin : g_packed
 
@@ -105,6 +166,9 @@ module prs_fft_delay_line #(
 
     assign out_data = out_q;
 
+    logic unused;
+    assign unused = scan_en;
+
   end else begin : g_single
 
     // One sample a word, written one cycle after it arrives and read
@@ -161,7 +225,7 @@ module prs_fft_delay_line #(
     assign out_data = read_word;
 
     logic unused;
-    assign unused = ^read_data[MEMORY_WIDTH-1:WIDTH];
+    assign unused = ^read_data[MEMORY_WIDTH-1:WIDTH] ^ scan_en;
 
   end
 

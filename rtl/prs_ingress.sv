@@ -2,9 +2,7 @@
 module prs_ingress (
   input  logic        clk,
   input  logic        rst,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // STREAM PINS
   input  logic [63:0] re_tdata,
@@ -54,15 +52,32 @@ module prs_ingress (
   wire load_first = (count == 2'd0 && push) || (pop && (count == 2'd2 || push));
   wire load_second = push && ((count == 2'd1 && !pop) || (count == 2'd2 && pop));
 
-  always_ff @(posedge clk) begin
+  // Each entry loads behind a clock gate of its own. With the sink ready, the beats pass the
+  // pin registers and the entries hold.
+  logic [1:0] entry_clk;
+
+  prs_clock_gate u_first_clock_gate (
+    .clk(clk),
+    .enable(load_first),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk[0])
+  );
+
+  prs_clock_gate u_second_clock_gate (
+    .clk(clk),
+    .enable(load_second),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk[1])
+  );
+
+  always_ff @(posedge entry_clk[0]) begin
     for (int i = 0; i < BEAT_BITS; i++) begin
-      if (load_first) begin
-        entry[0][i] <= full[i / SELECT_SHARE] ? entry[1][i] : pin_beat[i];
-      end
+      entry[0][i] <= full[i / SELECT_SHARE] ? entry[1][i] : pin_beat[i];
     end
-    if (load_second) begin
-      entry[1] <= pin_beat;
-    end
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
+    entry[1] <= pin_beat;
   end
 
   // Ready leaves room for the beat already in the pin registers and one more, because

@@ -4,9 +4,7 @@ module prs_sequencer
 (
   input  logic        clk,
   input  logic        rst,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // HEAD OF THE STREAM
   input  logic        head_valid,
@@ -184,15 +182,23 @@ module prs_sequencer
   end
 
   // SLOT CONTEXT
-  always_ff @(posedge clk) begin
-    if (opens) begin
-      slot_comb <= run_context.comb;
-      slot_symbols <= run_context.symbols;
-      slot_nr <= run_context.nr;
-      slot_n_id <= run_context.n_id;
-      slot_symbol_index <= run_context.symbol_index;
-      slot_symbol_comb <= run_context.symbol_comb;
-    end
+  // Loaded once a slot, behind a clock gate that opens with the slot.
+  logic slot_clk;
+
+  prs_clock_gate u_slot_clock_gate (
+    .clk(clk),
+    .enable(opens),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_comb <= run_context.comb;
+    slot_symbols <= run_context.symbols;
+    slot_nr <= run_context.nr;
+    slot_n_id <= run_context.n_id;
+    slot_symbol_index <= run_context.symbol_index;
+    slot_symbol_comb <= run_context.symbol_comb;
   end
 
   // PROFILE COUNTS AND FRESH FLAGS
@@ -202,14 +208,25 @@ module prs_sequencer
   wire overwrite = |(fresh & run_select);
 
   for (genvar trp = 0; trp < TRPS; trp++) begin : g_trp
-    always_ff @(posedge clk) begin
+    wire clear = take_start && request_clear && request_trp == trp;
+    wire count = opens && run_select[trp];
+    logic count_clk;
+
+    prs_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(rst | clear | count),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (rst) begin
         fresh[trp] <= 1'b1;
         profiles[trp] <= '0;
-      end else if (take_start && request_clear && request_trp == trp) begin
+      end else if (clear) begin
         fresh[trp] <= 1'b1;
         profiles[trp] <= '0;
-      end else if (opens && run_select[trp]) begin
+      end else if (count) begin
         fresh[trp] <= 1'b0;
         if (profiles[trp] != 16'hffff) begin
           profiles[trp] <= profiles[trp] + 16'd1;
@@ -263,11 +280,20 @@ module prs_sequencer
   logic [3:0]  descriptor_shift [2];
   logic [13:0] descriptor_tag [2];
 
-  always_ff @(posedge clk) begin
-    if (opens) begin
-      descriptor_subcarriers[fill_half] <= run_context.subcarriers;
-      descriptor_shift[fill_half] <= run_context.shift;
-      descriptor_tag[fill_half] <= {overwrite, run_context.window_start, run_trp};
+  for (genvar half = 0; half < 2; half++) begin : g_descriptor
+    logic descriptor_clk;
+
+    prs_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(opens && fill_half == half),
+      .test_enable(scan_en),
+      .gated_clk(descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      descriptor_subcarriers[half] <= run_context.subcarriers;
+      descriptor_shift[half] <= run_context.shift;
+      descriptor_tag[half] <= {overwrite, run_context.window_start, run_trp};
     end
   end
 

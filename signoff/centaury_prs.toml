@@ -552,6 +552,12 @@ command = "make reset_x"
 says = "gated clock rose"
 
 [[fault]]
+name = "clock_gate_ring_word"
+patch = "tests/cases/clock_gate_ring_word.patch"
+command = "make reset_x"
+says = "gated clock rose"
+
+[[fault]]
 name = "reset_random_detector_state"
 patch = "tests/cases/reset_random_detector_state.patch"
 command = "make reset_random"

@@ -10,7 +10,6 @@ module reset_x_tb;
   localparam int CHECK_CYCLES = 4000;
   localparam int REPORT_LIMIT = 10;
   localparam int REPORT_WORDS = 4;
-  localparam int GATES = 3;
 
   // TRAFFIC SETTINGS
   localparam logic [2:0]  TRP = 3'd5;
@@ -60,6 +59,7 @@ module reset_x_tb;
   bit readout_taken = 1'b0;
   int words = 0;
   int report_edge = -1;
+  int gates_failed;
   event ready_seen;
 
   task automatic fail(input string message);
@@ -69,23 +69,29 @@ module reset_x_tb;
   endtask
 
   // CLOCK GATES
-  localparam string GATE_NAME [GATES] = '{"u_fft.u_clock_gate", "u_back.u_accumulator.u_clock_gate",
-                                          "u_back.u_detector.u_clock_gate"};
+  // Every instance of the gate wrapper gets a checker, wherever it stands in the design.
+  bind prs_clock_gate clock_gate_check u_check (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (gated_clk),
+    .scan_en   (reset_x_tb.scan_en)
+  );
 
-  logic [GATES-1:0] gate_enable;
-  logic [GATES-1:0] gate_clock;
+  always @(posedge clk)
+    clock_gate_results::clock_edges++;
 
-  assign gate_enable = {dut.u_back.u_detector.u_clock_gate.enable,
-                        dut.u_back.u_accumulator.u_clock_gate.enable,
-                        dut.u_fft.u_clock_gate.enable};
-  assign gate_clock = {dut.u_back.u_detector.u_clock_gate.gated_clk,
-                       dut.u_back.u_accumulator.u_clock_gate.gated_clk,
-                       dut.u_fft.u_clock_gate.gated_clk};
+  function automatic bit gate_fails(input clock_gate_results::gate_t gate);
+    return gate.closed == 0 || gate.bad_edges > 0;
+  endfunction
 
-  int clock_edges = 0;
-  int gate_closed [GATES] = '{default: 0};
-  int gate_bad_edges [GATES] = '{default: 0};
-  int gate_first_bad_edge [GATES] = '{default: -1};
+  function automatic string gate_line(input string name, input clock_gate_results::gate_t gate);
+    if (gate.closed == 0)
+      return $sformatf("clock gate %s: closed in 0 cycles, never seen closed", name);
+    if (gate.bad_edges > 0)
+      return $sformatf("clock gate %s: closed in %0d cycles, gated clock rose in %0d of them, first at edge %0d",
+                       name, gate.closed, gate.bad_edges, gate.first_bad_edge - reset_edges - 1);
+    return $sformatf("clock gate %s: closed in %0d cycles, no edge while closed", name, gate.closed);
+  endfunction
 
   // TRAFFIC
   // One NR slot of two 256-RE symbols on TRP 5, which runs the transform, the accumulator
@@ -209,65 +215,38 @@ module reset_x_tb;
     else
       $display("%0d beats taken, report received at edge %0d", beats_sent, report_edge);
 
-    // CLOCK GATES
-    // These lines are printed whatever the failure count, so that every gate shows.
-    for (int g = 0; g < GATES; g++) begin
-      if (gate_closed[g] == 0)
-        $display("clock gate %s: closed in 0 cycles, never seen closed", GATE_NAME[g]);
-      else if (gate_bad_edges[g] > 0)
-        $display("clock gate %s: closed in %0d cycles, gated clock rose in %0d of them, first at edge %0d",
-                 GATE_NAME[g], gate_closed[g], gate_bad_edges[g], gate_first_bad_edge[g]);
-      else
-        $display("clock gate %s: closed in %0d cycles, no edge while closed", GATE_NAME[g],
-                 gate_closed[g]);
-      if (gate_closed[g] == 0 || gate_bad_edges[g] > 0)
-        failures++;
-    end
-
     if (failures > REPORT_LIMIT)
       $display("%0d more failures not shown", failures - REPORT_LIMIT);
+
+    // CLOCK GATES
+    // These lines are printed whatever the failure count, so that every gate shows. Failing gates
+    // come last, so that they stay in the tail of the log.
+    gates_failed = 0;
+    foreach (clock_gate_results::gates[name]) begin
+      if (gate_fails(clock_gate_results::gates[name]))
+        gates_failed++;
+      else
+        $display("%s", gate_line(name, clock_gate_results::gates[name]));
+    end
+    foreach (clock_gate_results::gates[name]) begin
+      if (gate_fails(clock_gate_results::gates[name]))
+        $display("%s", gate_line(name, clock_gate_results::gates[name]));
+    end
+
+    if (clock_gate_results::gates.num() == 0) begin
+      $display("no clock gate found");
+      failures++;
+    end else begin
+      $display("%0d clock gates checked, %0d failed", clock_gate_results::gates.num(), gates_failed);
+      failures += gates_failed;
+    end
+
     if (failures == 0) begin
       $display("RESET_X PASS: %0d edges of reset, %0d edges checked", reset_edges, CHECK_CYCLES + 1);
     end else begin
       $error("RESET_X FAIL: %0d failures", failures);
     end
     $finish;
-  end
-
-  // CLOCK GATE CHECK
-  // The functional enable alone is latched here, while clk is low as in the cell. The test enable
-  // is left out, because a gate that it holds open in a functional cycle must fail.
-  always @(posedge clk)
-    clock_edges++;
-
-  for (genvar g = 0; g < GATES; g++) begin : g_gate_check
-    logic latched;
-    logic judged;
-    bit   rose = 1'b0;
-
-    always @(clk or gate_enable[g]) begin
-      if (clk === 1'b0)
-        latched = gate_enable[g];
-    end
-
-    always @(posedge clk)
-      judged = scan_en === 1'b0 ? latched : 1'bx;
-
-    always @(posedge gate_clock[g])
-      rose = 1'b1;
-
-    // An unknown enable is not judged
-    always @(negedge clk) begin
-      if (judged === 1'b0) begin
-        gate_closed[g]++;
-        if (rose) begin
-          if (gate_bad_edges[g] == 0)
-            gate_first_bad_edge[g] = clock_edges - reset_edges - 1;
-          gate_bad_edges[g]++;
-        end
-      end
-      rose = 1'b0;
-    end
   end
 
 endmodule
