@@ -31,11 +31,11 @@ RESET_X_RTL = $(if $(RESET_X_PATCH),$(addprefix $(RESET_X_DIR)/rtl/,$(notdir $(F
 # The clock gate here is the testbench's own model, in which an unknown enable gives no edge.
 RESET_X_CLOCK_GATE := tb/icg_x_model.v
 
-reset_x: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv $(RESET_X_PATCH)
+reset_x: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/clock_gate_check.sv tb/reset_x_tb.sv $(RESET_X_PATCH)
 	rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
 	$(if $(RESET_X_PATCH),mkdir -p $(RESET_X_DIR)/rtl && cp $(FLOW_RTL) $(RESET_X_DIR)/rtl/ && \
 	  patch -s -d $(RESET_X_DIR) -p1 < $(RESET_X_PATCH))
-	printf '%s\n' $(RESET_X_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	printf '%s\n' $(RESET_X_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/clock_gate_check.sv tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	$(sim_run) -f $(RESET_X_DIR)/files.f --top reset_x_tb +reset_edges=$(RESET_EDGES) \
 	  > $(RESET_X_DIR)/sim.log 2>&1; $(call sim_result,$(RESET_X_DIR)/sim.log,RESET_X,14)
 
@@ -47,11 +47,11 @@ RESET_RANDOM_DIR := $(SIM_BUILD)/reset_random
 RESET_SEEDS ?= 1 2 3 4 5 6
 RESET_RANDOM_RTL = $(if $(RESET_X_PATCH),$(addprefix $(RESET_RANDOM_DIR)/rtl/,$(notdir $(FLOW_RTL))),$(FLOW_RTL))
 
-reset_random: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv $(RESET_X_PATCH)
+reset_random: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/clock_gate_check.sv tb/reset_x_tb.sv $(RESET_X_PATCH)
 	rm -rf $(RESET_RANDOM_DIR) && mkdir -p $(RESET_RANDOM_DIR)
 	$(if $(RESET_X_PATCH),mkdir -p $(RESET_RANDOM_DIR)/rtl && cp $(FLOW_RTL) $(RESET_RANDOM_DIR)/rtl/ && \
 	  patch -s -d $(RESET_RANDOM_DIR) -p1 < $(RESET_X_PATCH))
-	printf '%s\n' $(RESET_RANDOM_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/reset_x_tb.sv > $(RESET_RANDOM_DIR)/files.f
+	printf '%s\n' $(RESET_RANDOM_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/clock_gate_check.sv tb/reset_x_tb.sv > $(RESET_RANDOM_DIR)/files.f
 	for seed in $(RESET_SEEDS); do \
 	  $(sim_run) -f $(RESET_RANDOM_DIR)/files.f --top reset_x_tb +reset_edges=$(RESET_EDGES) \
 	    --two-state=random:$$seed --two-state-module $(FLOW_TOP) > $(RESET_RANDOM_DIR)/seed_$$seed.log 2>&1; \
@@ -79,3 +79,27 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_DEF) $(SIM_MACROS) $(SIM_CELLS) tb/scan_chain
 	  $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	$(sim_run) -f $(SCAN_DIR)/files.f --top scan_shift_tb +chains=$(SCAN_DIR)/chains.txt $(SCAN_SHIFT_ARGS) \
 	  > $(SCAN_DIR)/sim.log 2>&1; $(call sim_result,$(SCAN_DIR)/sim.log,SCAN_SHIFT,20)
+
+# WORKLOAD ACTIVITY
+# The testbench's workload run on a layout stage's netlist, with the toggles of every net of the
+# design written as SAIF for the flow's power estimate. The run has no cell delays, as sign-off's.
+POWER_STAGE ?= final
+POWER_NETLIST = $(if $(filter cts,$(POWER_STAGE)),$(FLOW_BUILD)/4_cts.v,$(FLOW_BUILD)/final/$(FLOW_TOP).v)
+POWER_ACTIVITY_DIR := $(SIM_BUILD)/power_$(POWER_STAGE)
+POWER_WORKLOAD := +case=workload +ready=high
+
+.PHONY: power_activity
+power_activity: $(SIM_MACROS) $(SIM_CELLS) tb/power_tb.sv
+	rm -rf $(POWER_ACTIVITY_DIR) && mkdir -p $(POWER_ACTIVITY_DIR)
+	for flavour in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(SIM_CELLS) > $(POWER_ACTIVITY_DIR)/cells_$$flavour.v || exit 1; \
+	done
+	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore -j $(SIM_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --Mdir $(POWER_ACTIVITY_DIR)/obj --top-module power_tb -o power_sim \
+	  $(SIM_CELLS) $(POWER_ACTIVITY_DIR)/cells_L.v $(POWER_ACTIVITY_DIR)/cells_SL.v $(SIM_MACROS) \
+	  $(POWER_NETLIST) tb/axis_checker.sv tb/centaury_prs_tb.sv tb/power_tb.sv \
+	  > $(POWER_ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(POWER_ACTIVITY_DIR)/build.log; exit 1; }
+	$(POWER_ACTIVITY_DIR)/obj/power_sim $(POWER_WORKLOAD) +saif=$(POWER_ACTIVITY_DIR)/activity.saif \
+	  +verilator+rand+reset+2 +verilator+seed+1 > $(POWER_ACTIVITY_DIR)/run.log 2>&1; \
+	  $(call sim_result,$(POWER_ACTIVITY_DIR)/run.log,BENCH,4)
