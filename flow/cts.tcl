@@ -127,3 +127,4 @@ report_design_area
 source $::env(FLOW_DIR)/report_vt.tcl
 
 write_db $build/4_cts.odb
+write_verilog $build/4_cts.v

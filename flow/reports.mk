@@ -36,3 +36,21 @@ vt_report: | $(REPORT_DIR)
 	{ echo; echo "Outline and utilization, flow/check_floorplan.tcl on the same database:"; \
 	  grep -E '^(ok|FAIL) +(outline|aspect|utilization) |passed' $(REPORT_DIR)/floorplan.log; } >> $(REPORT_DIR)/vt.txt
 	cat $(REPORT_DIR)/vt.txt
+
+# POWER ESTIMATE
+# Standard-cell power on the workload's activity (make power_activity), at TT and the leakage
+# also at SS, of the final layout or, with POWER_STAGE=cts, of the clock tree stage on wires
+# estimated from placement.
+POWER_DB = $(if $(filter cts,$(POWER_STAGE)),$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/final/$(FLOW_TOP).odb)
+POWER_REPORT_DIR = $(REPORT_DIR)/power_$(POWER_STAGE)
+
+.PHONY: power_estimate
+power_estimate: power_activity | $(REPORT_DIR)
+	for corner in TT SS; do \
+	  mkdir -p $(POWER_REPORT_DIR)/$$corner; \
+	  POWER_DB=$(POWER_DB) POWER_SAIF=$(abspath $(POWER_ACTIVITY_DIR))/activity.saif POWER_CORNER=$$corner \
+	  POWER_DIR=$(POWER_REPORT_DIR)/$$corner \
+	  $(call pnr_run,$(FLOW_DIR)/power_estimate.tcl,$(POWER_REPORT_DIR)/$$corner/power.log) || exit 1; \
+	done
+	cat $(POWER_REPORT_DIR)/TT/summary.txt
+	grep cell_leakage_mw $(POWER_REPORT_DIR)/SS/summary.txt | sed 's/^/SS /'
