@@ -58,7 +58,9 @@ set place_density 0.72
 set scan_chains 16
 
 # CLOCK TREE
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# BUFx12f is left out of the tree. As a leaf driver it took most of the tree's internal power
+# for loads that BUFx8 and BUFx4 drive within the slew limit (run power-02).
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set hold_margin 5
 

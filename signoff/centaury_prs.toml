@@ -35,6 +35,22 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# RELEASE 1.1 TARGETS
+# Standard-cell power on the workload 15% below release 1.0's 44.71 mW, with no timing figure
+# of 1.0 worse: setup +14.0 ps at SS and hold +6.5 ps at FF, in both modes.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 38.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.014
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0065
+
 # SUPPLY
 # The modem's M8 lines cross the M7 straps at the heights that the integration notes give, each
 # moved 2 um north. flow/supply_sources.py writes this table from the final DEF.
