@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice from the requirements and the plan alone, by working
-concrete cases through it. Each row gives the failing case that was shown, its
+The plan was reviewed three times from the requirements and the plan alone, by working
+concrete cases through it, the third time for the clock gates and ring delay lines of
+release 1.1. Each row gives the failing case that was shown, its
 severity, the fix now in the plan and the test or run that covers it. Bench runs are
 named by their case (``tests/cases/NAME``). No requirement was eased.
 
@@ -134,6 +135,46 @@ Second review
      - :doc:`integration` fixes the crossing positions of each supply with a
        tolerance, and the drop is analysed at the worst permitted offset.
      - sign-off ``ir`` with sources at the worst offset
+
+Third review: clock gates and ring delay lines
+----------------------------------------------
+
+The review worked the ring's latency through for L = 4 (equal to a shift register of
+four stages), reset, scan, a context packet followed at once by a start, the gates'
+enable budget and the port registers' skew, and found these three faults in the text.
+The RTL already had each fix, so the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Gating every combine-buffer port register by its access leaves a port's
+       enable register at 1 after a write, so the macro writes again in every idle
+       cycle.
+     - medium
+     - Only the address and data registers are gated. The port enables stay on the
+       free clock and load 0 in a cycle without access.
+     - bench, all runs; equivalence with the RTL
+   * - T2
+     - A one-hot ring select that steers a 34-bit read multiplexer drives 36 loads,
+       over the limit of 24 for a control register.
+     - medium
+     - Two copies of the read select per line, one for each half of the word, with
+       at most 17 multiplexer loads each. The write select drives only the gates and
+       the copies.
+     - ``make fanout_report``
+   * - T3
+     - A ring select without a reset can start with no bit or two bits set, so that no
+       word or two words are written in a cycle.
+     - medium
+     - The selects are control registers with a reset to word 0.
+     - ``make reset_x`` and ``make reset_random``
 
 Changes to the plan
 -------------------
