@@ -146,7 +146,7 @@ foreach net [$block getNets] {
 verdict routing [expr {![llength $unrouted]}] "nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
 
 # The last detailed route is the ECO round's, over the whole design.
-set report $build/6_2_eco_drc.rpt
+set report $build/6_3_eco_drc.rpt
 set violations -1
 if {[file exists $report]} {
     set file [open $report]

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
-read_db $build/6_1_fill.odb
+read_db $build/6_2_recover.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
@@ -24,10 +24,10 @@ detailed_placement
 foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build/6_2_eco_drc.rpt -verbose 0
+    -output_drc $build/6_3_eco_drc.rpt -verbose 0
 filler_placement $fill_cells
 global_connect
-write_db $build/6_2_eco.odb
+write_db $build/6_3_eco.odb
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
-read_db $build/6_2_eco.odb
+read_db $build/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl

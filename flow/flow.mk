@@ -69,8 +69,9 @@ $(eval $(call layout,cts,$(FLOW_BUILD)/3_place.odb,$(FLOW_BUILD)/4_cts.odb))
 $(eval $(call layout,global_route,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/5_1_global_route.odb))
 $(eval $(call layout,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/5_route.odb))
 $(eval $(call layout,fill,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/6_1_fill.odb))
-$(eval $(call layout,eco,$(FLOW_BUILD)/6_1_fill.odb,$(FLOW_BUILD)/6_2_eco.odb))
-$(eval $(call layout,final,$(FLOW_BUILD)/6_2_eco.odb,$(FLOW_BUILD)/final/$(FLOW_TOP).gds))
+$(eval $(call layout,recover,$(FLOW_BUILD)/6_1_fill.odb,$(FLOW_BUILD)/6_2_recover.odb))
+$(eval $(call layout,eco,$(FLOW_BUILD)/6_2_recover.odb,$(FLOW_BUILD)/6_3_eco.odb))
+$(eval $(call layout,final,$(FLOW_BUILD)/6_3_eco.odb,$(FLOW_BUILD)/final/$(FLOW_TOP).gds))
 $(FLOW_BUILD)/final/$(FLOW_TOP).gds: | $(FLOW_BUILD)/final
 
 # CHECK

@@ -1,0 +1,122 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/load.tcl
+read_db $build/6_1_fill.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+flow_hook constraints
+
+# SLACK BEFORE
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set setup_before [worst_slack -max -corner slow]
+set hold_before [worst_slack -min -corner fast]
+remove_fillers
+
+# CANDIDATES
+# Only the flavour changes. The three flavours of a cell share one footprint and one set of pin
+# shapes, so the routes stand. A change of size moves pins, and the clock and signal nets that
+# the router then lays anew cost more setup slack than the smaller cells save.
+# The margin keeps the slowest paths as routed, and leaves room for the ECO round's hold buffers.
+# A step of flavour costs a few ps at the slow corner, so a cell within 3 ps of the margin is
+# left as it is.
+set recover_margin 15
+set recover_step 3
+proc worst_pin_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set block [ord::get_db_block]
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} continue
+    if {[regexp {^(TAPCELL|DECAP)} $master] || [$inst isDoNotTouch]} continue
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+    }
+    if {$clock_driver} continue
+    set cell [get_cells [$inst getName]]
+    set slack [worst_pin_slack $cell]
+    if {$slack < $recover_margin + $recover_step} continue
+    set group [expr {[string match SDF* $base] ? "register" : "logic"}]
+    lappend candidates [list $cell $slack $base $group]
+}
+set candidates [lsort -real -decreasing -index 1 $candidates]
+
+# FLAVOUR SWAPS
+# Cells change in batches, with one timing update for each. The cells of a batch that leave a
+# path under the margin go back and are tried again in smaller batches, down to one at a time,
+# because the update after a single swap takes as long as one after hundreds.
+proc swap_flavour {cells from to} {
+    foreach entry $cells {
+        lassign $entry cell base
+        replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_$to] 0]
+    }
+    set failed {}
+    foreach entry $cells {
+        if {[worst_pin_slack [lindex $entry 0]] < $::recover_margin} { lappend failed $entry }
+    }
+    foreach entry $failed {
+        lassign $entry cell base
+        replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_$from] 0]
+    }
+    set moved [expr {[llength $cells] - [llength $failed]}]
+    if {[llength $cells] == 1} { return $moved }
+    set retry {}
+    foreach entry $failed {
+        if {[worst_pin_slack [lindex $entry 0]] >= $::recover_margin + $::recover_step} { lappend retry $entry }
+    }
+    set failed $retry
+    if {![llength $failed]} { return $moved }
+    set size [expr {max(1, [llength $failed] / 4)}]
+    for {set first 0} {$first < [llength $failed]} {incr first $size} {
+        incr moved [swap_flavour [lrange $failed $first [expr {$first + $size - 1}]] $from $to]
+    }
+    return $moved
+}
+
+# Registers go first, because their clock pins switch every cycle and each of their swaps saves
+# several times what a logic cell does. SLVT cells step to LVT before any cell steps to RVT, so
+# that as many as possible leave SLVT.
+set batch 500
+set swaps {}
+foreach group {register logic} {
+    foreach {from to} {SL L L R} {
+        set cells {}
+        foreach entry $candidates {
+            lassign $entry cell slack base cell_group
+            if {$cell_group ne $group} continue
+            if {[string match *_$from [get_property $cell ref_name]]} { lappend cells [list $cell $base] }
+        }
+        set moved 0
+        for {set first 0} {$first < [llength $cells]} {incr first $batch} {
+            incr moved [swap_flavour [lrange $cells $first [expr {$first + $batch - 1}]] $from $to]
+        }
+        lappend swaps [format "%-8s %4s to %-4s %6d of %6d" $group ${from}VT ${to}VT $moved [llength $cells]]
+    }
+}
+
+# REPORT
+# Wires are unchanged, so the extracted parasitics still hold.
+set setup_after [worst_slack -max -corner slow]
+set hold_after [worst_slack -min -corner fast]
+puts "Recovery: flavour swaps, no size changes, margin $recover_margin ps"
+foreach line $swaps { puts "Recovery: $line" }
+puts [format "Recovery: worst setup at slow %+.1f ps before, %+.1f ps after" $setup_before $setup_after]
+puts [format "Recovery: worst hold at fast %+.1f ps before, %+.1f ps after" $hold_before $hold_after]
+source $::env(FLOW_DIR)/report_vt.tcl
+
+# FILLERS
+# A filler takes the flavour of the cell on its left, so the rows are filled again.
+filler_placement $fill_cells
+global_connect
+check_placement
+write_db $build/6_2_recover.odb
