@@ -93,6 +93,10 @@ flow_gate: $(call kept,$(FLOW_BUILD)/final/$(FLOW_TOP).gds)
 	mkdir -p $(GATE_BUILD)
 	GATE_PENDING=$(GATE_PENDING) $(call pnr_run,$(FLOW_DIR)/check_results.tcl,$(GATE_BUILD)/check_results.log)
 	@grep -E '^(ok|pending|FAIL) |^[0-9]+ passed' $(GATE_BUILD)/check_results.log
+	for mode in func shift; do \
+	  GATE_MODE=$$mode $(call pnr_run,$(FLOW_DIR)/check_modes.tcl,$(GATE_BUILD)/check_$$mode.log); \
+	  status=$$?; grep -E '^(ok|FAIL) ' $(GATE_BUILD)/check_$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
 
 # BAD INPUT
 # CASE is a script of tests/cases, applied in place to CASE_DB for a planted fault.

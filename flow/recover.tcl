@@ -2,7 +2,12 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
 read_db $build/6_1_fill.odb
 set ::clock_tree_built 1
-read_sdc $sdc
+
+# Slack is judged in the functional mode of sign-off. Its scan_en held low selects the scan
+# flops' functional setup arcs, which are longer for RVT flops than the arcs that the flow's
+# free scan_en gives. Slower flavours only add to hold slack, and shift mode has nanoseconds
+# of setup in hand.
+read_sdc [file dirname $::env(FLOW_DIR)]/constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 flow_hook constraints
