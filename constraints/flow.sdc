@@ -38,10 +38,14 @@ set_output_delay {*}$outside -max 320 [get_ports re_tready]
 set_output_delay {*}$outside -min 0 [get_ports re_tready]
 
 # RESULT STREAM
+# The flow asks 20 ps more of the result stream than its budgets, outputs and ready alike. Their
+# slack counts from the register nearest the mean clock arrival, and the register that sign-off
+# or the views pick shares less of the egress registers' tree, which took up to 15 ps of
+# reconvergence credit.
 set res_outputs [get_ports {res_tdata[*] res_tlast res_tvalid}]
-set_output_delay {*}$outside -max 390 $res_outputs
+set_output_delay {*}$outside -max 410 $res_outputs
 set_output_delay {*}$outside -min 0 $res_outputs
-set_input_delay {*}$outside -max 355 [get_ports res_tready]
+set_input_delay {*}$outside -max 375 [get_ports res_tready]
 set_input_delay {*}$outside -min 0 [get_ports res_tready]
 
 # RESET AND SCAN

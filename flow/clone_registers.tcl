@@ -2,7 +2,8 @@
 # Every register above the fanout limit of 24, counted through buffers and inverters, is copied
 # so that each copy takes about 20 loads, which leaves room for the gates that repairs copy later. Its repeater tree goes, its loads are shared out along the strip
 # by x, and each copy gets one inverter where its share needs the stored value rather than QN.
-# Copies join the scan chain right behind their source. Port registers stay single.
+# Copies join the scan chain right behind their source, and a chain's scan output moves to the
+# last copy. Port registers stay single.
 source $::env(FLOW_DIR)/report_fanout.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,7 +17,17 @@ proc tree_leaves {net parity} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        set scan_port 0
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            foreach bterm [[$out getNet] getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { set scan_port 1 }
+            }
+        }
+        if {$scan_port} {
+            # The buffer of a chain's scan output follows the chain to its last copy.
+            lappend leaves [list $iterm $parity scan]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             lappend repeaters $inst
             set next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
             foreach out [$inst getITerms] {
@@ -31,7 +42,15 @@ proc tree_leaves {net parity} {
     return $leaves
 }
 
-proc new_net {name} { odb::dbNet_create [ord::get_db_block] $name }
+# A copy can be copied again in a later round, so names that are taken get a number.
+proc free_name {name find} {
+    set block [ord::get_db_block]
+    set candidate $name
+    for {set number 2} {[$block $find $candidate] ne "NULL"} {incr number} { set candidate ${name}_$number }
+    return $candidate
+}
+
+proc new_net {name} { odb::dbNet_create [ord::get_db_block] [free_name $name findNet] }
 
 set copied 0
 foreach entry $fanout_over {
@@ -56,9 +75,9 @@ foreach entry $fanout_over {
     set scan_next {}
     set shared {}
     foreach leaf $leaves {
-        lassign $leaf iterm parity
+        lassign $leaf iterm parity kind
         $iterm disconnect
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {[[$iterm getMTerm] getName] eq "SI" || $kind eq "scan"} {
             lappend scan_next $iterm
         } else {
             set box [[$iterm getInst] getBBox]
@@ -72,7 +91,7 @@ foreach entry $fanout_over {
     set drivers [list $register]
     set chain_net $net
     for {set copy 1} {$copy < $copies} {incr copy} {
-        set clone [odb::dbInst_create $block [$register getMaster] ${name}_copy$copy]
+        set clone [odb::dbInst_create $block [$register getMaster] [free_name ${name}_copy$copy findInst]]
         foreach pin {CLK D SE} { [$clone findITerm $pin] connect [[$register findITerm $pin] getNet] }
         [$clone findITerm SI] connect $chain_net
         set chain_net [new_net ${name}_copy${copy}_q]
@@ -99,7 +118,8 @@ foreach entry $fanout_over {
             if {[lindex $leaf 1]} { lappend inverted [lindex $leaf 0] } else { [lindex $leaf 0] connect $own }
         }
         if {[llength $inverted]} {
-            set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] [$driver getName]_inverter]
+            set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] \
+                [free_name [$driver getName]_inverter findInst]]
             [$inverter findITerm A] connect $own
             set true_net [new_net [$driver getName]_true]
             [$inverter findITerm Y] connect $true_net

@@ -101,7 +101,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 source $::env(FLOW_DIR)/limit_slvt.tcl
 
 # Copies join their source's leaf of the tree.

@@ -23,6 +23,6 @@ if {$excess > 0} {
     }
     puts "Vt: $excess SLVT cells back to LVT, to hold SLVT at [expr {100 * $slvt_share}]% of $logic_cells cells"
     set_dont_use {*_ASAP7_75t_SL}
-    repair_timing -setup
+    repair_setup
     unset_dont_use {*_ASAP7_75t_SL}
 }

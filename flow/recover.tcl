@@ -36,6 +36,15 @@ proc worst_pin_slack {cell} {
     return $worst
 }
 
+# Cells on port paths keep their flavour. Their slack counts from a reference register near the
+# mean clock arrival, which sign-off and the modem each pick again, and the choice moves it by
+# up to 15 ps.
+set port_cells {}
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+foreach cell [concat [get_fanout -from $data_inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+}
+
 set block [ord::get_db_block]
 set candidates {}
 foreach inst [$block getInsts] {
@@ -47,7 +56,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
     }
-    if {$clock_driver} continue
+    if {$clock_driver || [dict exists $port_cells [$inst getName]]} continue
     set cell [get_cells [$inst getName]]
     set slack [worst_pin_slack $cell]
     if {$slack < $recover_margin + $recover_step} continue

@@ -68,3 +68,13 @@ set hold_margin 5
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# SETUP REPAIR
+# Setup is repaired as sign-off's functional mode times it, with scan_en held low, because that
+# selects the scan flops' functional arcs, whose slews make the logic behind them up to 14 ps
+# slower than with scan_en free. Hold repair leaves scan_en free, so that shift paths are seen.
+proc repair_setup {args} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup {*}$args
+    unset_case_analysis [get_ports scan_en]
+}
