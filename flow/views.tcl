@@ -25,6 +25,8 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 
 # TIMING MODEL
+# The port checks carry the SDC's derates. The clock to output arcs and the clock tree paths on
+# clk are written without them, so a top must derate the model as it derates its own cells.
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 if {$corner ne "SS"} { exit }
 

@@ -91,9 +91,10 @@ link_design views_top
 
 # CLOCK
 # The modem balances its tree to the block's own, so its registers see the edge when the
-# block's registers do, which is the model's clock tree insertion after the clk pin. The
-# model's range at the smallest slew runs from the earliest to the latest register arrival
-# under the 5% derate, and the top's registers get the same early and late latency.
+# block's registers do, which is the model's clock tree insertion after the clk pin. The top's
+# registers get the model's range at the smallest slew as their early and late latency. That
+# range is the earliest and latest register arrival without the 5% derate, so under the derate
+# the block's own registers see the edge about 5% before and after it.
 set channel [open $model]
 set text [read $channel]
 close $channel
@@ -110,9 +111,11 @@ set modem_clock_pins [get_pins -of_objects [concat $launch $capture] -filter "na
 set_clock_latency -min $insertion(min) $modem_clock_pins
 set_clock_latency -max $insertion(max) $modem_clock_pins
 
-# The block's model carries its own derates, so only the top's registers get them here.
-set_timing_derate -early 0.95 -cell_delay [concat $launch $capture]
-set_timing_derate -late 1.05 -cell_delay [concat $launch $capture]
+# The model's setup and hold checks carry the block's derates, but its clock to output arcs are
+# written without them. A cell delay derate reaches delay arcs and not checks, so every cell of
+# the top is derated, the model included, as the modem's own timing will do.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
 
 set_case_analysis 0 [get_ports scan_en]
 
@@ -167,7 +170,7 @@ proc group_slacks {group} {
 set table $out/timing_$corner.txt
 set channel [open $table w]
 puts $channel "corner $corner, model $model"
-puts $channel "clock tree insertion in the model and at the top's registers:\
+puts $channel "clock tree insertion in the model, without derates, and at the top's registers:\
     [format %.1f $insertion(min)] ps early, [format %.1f $insertion(max)] ps late"
 puts $channel ""
 puts $channel [format "%-11s %7s %9s %9s %9s %9s" group budget setup hold setup hold]
