@@ -139,8 +139,8 @@ from the same database as the views.
      -
 
 ASAP7 has one set of extraction rules, so one SPEF serves both corners. Sign-off extracts
-the layout again with its own rules, which gave the worst functional setup path +14.0 ps at
-SS, against +1.8 ps in the flow's extraction that the views carry.
+the layout again with its own rules, which gives it more setup slack than the flow's extraction
+that the views carry (``README.md`` has sign-off's figures).
 
 GDS and abstract
 ~~~~~~~~~~~~~~~~
@@ -183,27 +183,37 @@ own clock tree. The ``clk`` pin carries that tree as ``min_clock_tree_path`` and
 insertion delay. A view's minimum period is the clock period less the worst internal setup
 slack under the SDC's uncertainty and derates.
 
+The models' setup and hold checks carry the block's 5% derates and leave out the clock
+uncertainty. The clock-to-output arcs and the clock tree insertion on ``clk`` are written
+without derates, so the modem must derate the model's cell delays as it derates its own
+cells. Under the derate the block's registers see the edge between 279 and 379 ps after the
+pin at SS (166 and 226 ps at FF).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure, smallest input slew and load
      - SS
      - FF
-   * - Clock tree insertion, min to max
-     - 283 to 331 ps
-     - 172 to 201 ps
+   * - Clock tree insertion, min to max, without derates
+     - 294 to 361 ps
+     - 174 to 215 ps
    * - ``clk`` to ``res_tvalid``
-     - 416 ps
-     - 243 ps
+     - 431 ps
+     - 247 ps
    * - ``clk`` to ``re_tready``
-     - 482 ps
-     - 271 ps
+     - 505 ps
+     - 280 ps
    * - Hold at ``re_tvalid``
-     - 105 ps
-     - 101 ps
+     - 207 ps
+     - 140 ps
    * - Minimum period in the view
-     - 707.2 ps
-     - 414.3 ps
+     - 695.1 ps
+     - 420.5 ps
+
+Release 1.1 builds the tree of ``BUFx8`` and ``BUFx4`` and gates 107 branches, which put
+its insertion about 60 ps above release 1.0's. The hold that the inputs need at the pin rose
+with it.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
@@ -211,37 +221,39 @@ Hold at the inputs
 The RE stream inputs and ``res_tready`` need their data held after the edge at the ``clk``
 pin for longer than a register's clock-to-output, so a ``clk`` that reached the pin together
 with the modem's registers would miss hold there. We read the models under a small top with
-a register on every stream pin. With the top's registers clocked at the model's early and late
-insertion, as the block's own registers are, every pin met its budget with positive setup and
-hold at both corners. With the pin and the top's registers on one edge, the RE inputs missed
-hold by up to 99 ps and ``res_tready`` by up to 130 ps.
+a register on every stream pin, and derated every cell of the top, the models included. With
+the top's registers clocked at the model's early and late insertion, as the block's own
+registers are, every pin met its budget with positive setup and hold at both corners. With
+the pin and the top's registers on one edge, the RE inputs missed hold by up to 134 ps and
+``res_tready`` by up to 167 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
-     - Hold at the pin, SS
-     - Hold at the pin, FF
      - Least advance of the pin, SS
      - Least advance of the pin, FF
-   * - RE stream (worst ``re_tdata[6]``)
-     - 139 ps
-     - 117 ps
+   * - RE stream
+     - 214 ps
      - 153 ps
-     - 129 ps
    * - ``res_tready``
-     - 198 ps
-     - 131 ps
-     - 208 ps
-     - 141 ps
+     - 230 ps
+     - 147 ps
 
 The advance is how far the edge at the ``clk`` pin must come ahead of the early edge at the
 modem's registers when the data may change right at that edge, as the specification's
-minimum input delay of 0 allows. Flat timing of the delivered netlist and SPEF gives the
-inputs 7 to 15 ps less hold than the models do, so the modem should keep 15 ps more advance than
-the table gives. A modem tree balanced to the model's insertion gives an advance of at least
-172 ps at FF and 283 ps at SS, which covers both inputs with that margin. A modem that clocks
-the pin later than that must add the difference as delay on each of these inputs.
+minimum input delay of 0 allows. The figures assume an ideal ``clk`` edge and the data edges
+of an x1 register. A modem tree balanced to the model's insertion gives an advance of at
+least 279 ps at SS and 166 ps at FF under a 5% early derate, which covers both inputs by 49
+and 13 ps. A modem that clocks the pin later than that must add the difference as delay on
+each of these inputs.
+
+We timed the models against flat timing of the netlist and SPEF with the same clock edge,
+data edges and launch edge at the pins, and every input agreed within 0.1 ps in setup and
+hold at both corners, so no margin is needed for the model itself. Release 1.0 noted 7 to 15
+ps more input hold in the models than in flat timing. That came from the SDC's ``BUFx2``
+drivers on ``clk`` and the inputs, and from launching at the model's insertion in place of
+the reference register, and not from the models (run ``views-03``).
 
 Constraints
 ~~~~~~~~~~~
