@@ -51,7 +51,7 @@ module prs_fft_delay_line #(
     end
 
     // WORDS
-    logic [WIDTH-1:0] word [WORDS];
+    logic [WORDS-1:0][WIDTH-1:0] word;
 
     for (genvar k = 0; k < WORDS; k++) begin : g_word
       logic word_clk;

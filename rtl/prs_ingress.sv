@@ -41,7 +41,7 @@ module prs_ingress (
 
   // SKID BUFFER
   logic [1:0]                 count;
-  logic [BEAT_BITS-1:0]       entry [2];
+  logic [1:0][BEAT_BITS-1:0]  entry;
   (* keep *) logic [SELECT_COPIES-1:0] buffered;   // the head is entry 0, not the pins
   (* keep *) logic [SELECT_COPIES-1:0] full;       // entry 1 moves to entry 0
 

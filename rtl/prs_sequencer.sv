@@ -203,7 +203,7 @@ module prs_sequencer
 
   // PROFILE COUNTS AND FRESH FLAGS
   logic [TRPS-1:0] fresh;
-  logic [15:0]     profiles [TRPS];
+  logic [TRPS-1:0][15:0] profiles;
 
   wire overwrite = |(fresh & run_select);
 
@@ -276,9 +276,9 @@ module prs_sequencer
   end
 
   // DRAIN DESCRIPTORS
-  logic [9:0]  descriptor_subcarriers [2];
-  logic [3:0]  descriptor_shift [2];
-  logic [13:0] descriptor_tag [2];
+  logic [1:0][9:0]  descriptor_subcarriers;
+  logic [1:0][3:0]  descriptor_shift;
+  logic [1:0][13:0] descriptor_tag;
 
   for (genvar half = 0; half < 2; half++) begin : g_descriptor
     logic descriptor_clk;

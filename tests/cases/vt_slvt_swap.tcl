@@ -1,9 +1,9 @@
-# Bad input for flow/report_vt.tcl: 12,000 RVT cells swapped for their SLVT twins, as a repair
+# Bad input for flow/report_vt.tcl: 30,000 RVT cells swapped for their SLVT twins, as a repair
 # without the SLVT limit could leave them. SLVT then passes its 35% cap.
 set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {$swapped == 12000} break
+    if {$swapped == 30000} break
     set name [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin] || [string match TAPCELL* $name]} continue
     set master [$db findMaster $twin]
