@@ -15,7 +15,7 @@ remove_fillers
 set block [ord::get_db_block]
 foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
 global_route -start_incremental
-repair_setup
+repair_setup -setup_margin $eco_setup_margin
 source $::env(FLOW_DIR)/limit_slvt.tcl
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

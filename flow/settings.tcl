@@ -63,6 +63,9 @@ set scan_chains 16
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set hold_margin 5
+# The ECO round's setup repair keeps 20 ps in hand in the functional mode. The flow's
+# extraction read 0.8 ps under sign-off's on the worst path, which reached only +14.0 ps.
+set eco_setup_margin 20
 
 # ROUTING
 set min_routing_layer M2
