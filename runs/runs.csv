@@ -13,3 +13,9 @@ flow-04,faecd9d,final,9.7,0.0,7.2,9,0,18851,70699
 signoff-02,faecd9d,final,14.0,0.0,6.6,,0,27660,79833
 release-a,75322ae,final,14.0,0.0,6.6,,0,27660,79833
 release-1.0,36d8232,final,14.0,0.0,6.6,,0,27660,79833
+power-02-a2,7ce00b3,final,12.4,0.0,6.9,,0,19085,82928
+power-02-a3,1aa5c07,final,16.2,0.0,7.1,,0,19141,84122
+power-03-a10,bf3d9ee,final,13.9,0.0,10.4,,0,19085,81420
+signoff-03-a10,bf3d9ee,final,17.2,0.0,10.1,,0,27660,81420
+signoff-03-a11,9cf27fc,final,14.0,0.0,9.4,,0,27660,85219
+signoff-03,aec3f31,final,17.3,0.0,9.5,,0,27660,87884
