@@ -62,14 +62,16 @@ On ``a10`` the stage moved 1,478 registers from SLVT to LVT and 2,613 from LVT t
 ps.
 The flow's estimate by group, against 1.0 on the same flow:
 
-===================  ======  ======
-Group (mW, TT)       1.0     1.1
-===================  ======  ======
-Registers            24.61   17.15
-Clock tree           8.28    6.40
-Logic                13.68   13.57
-Standard cells       46.56   37.12
-Leakage at SS        1.70    0.71
-===================  ======  ======
+===================  ======  ======  ======
+Group (mW, TT)       1.0     a10     1.1
+===================  ======  ======  ======
+Registers            24.61   17.15   16.97
+Clock tree           8.28    6.40    6.60
+Logic                13.68   13.57   15.28
+Standard cells       46.56   37.12   38.85
+Leakage at SS        1.70    0.71    1.01
+===================  ======  ======  ======
 
-The stage adds about four minutes to the flow. Sign-off's figures are in ``signoff-03``.
+The 1.1 layout (``aec3f31``) adds the ECO round's setup repair with 20 ps in hand
+(``signoff-03``), which put logic and SLVT back up. The stage adds about four minutes to the
+flow. Sign-off gives 37.02 mW for the 1.1 standard cells, 4.7% under the flow's estimate.
