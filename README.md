@@ -19,59 +19,83 @@ strap is a supply pin, and the marks on the west and east edges are the signal p
 
 ## Targets and results
 
-Figures come from the release run of commit `36d8232` (`make release`, which
-rebuilt the layout from a clean checkout and ran `signoff run --release` and the
-project's own checks on it). Its layout is the one signed off in run `signoff-02`, and
-the sign-off figures are in `runs/signoff.csv` and `runs/release-1.0.rst`. Timing
-through the SRAMs rests on their typical-only views and is an estimate, and so are
-power and IR drop.
+Figures come from the whole sign-off run `signoff-03` on commit `aec3f31`, whose figures
+`runs/signoff.csv` holds, and from the project's own checks on the same layout. The release
+run of 1.1 (`make release` on `5798790`, from a clean checkout with `build/` empty) rebuilt
+that layout with the same GDS and ended in SIGNOFF PASS (`runs/release-1.1.rst`). Timing
+through the SRAMs rests on their typical-only views and is an estimate, and so are power and
+IR drop.
 
 The bar column gives the value that each figure was checked against, and by what.
 
 | Target | Bar checked | Measured | Checked by |
 |---|---|---|---|
-| Setup, SS, 709 ps with 20 ps uncertainty and 5% OCV | slack at least 0 | +14.0 ps | sign-off `slack` |
-| Hold, FF, 10 ps uncertainty | slack at least 0 | +6.6 ps | sign-off `slack` |
-| Scan shift mode, 10 ns | slack at least 0 | setup +5.65 ns, hold +6.6 ps | sign-off `slack` |
+| Setup, SS, 709 ps with 20 ps uncertainty and 5% OCV | slack at least 0; release 1.1 goal +14 ps | +17.3 ps | sign-off `slack`, `goals` |
+| Hold, FF, 10 ps uncertainty | slack at least 0; release 1.1 goal +6.5 ps | +9.5 ps | sign-off `slack`, `goals` |
+| Scan shift mode, 10 ns | slack at least 0 | setup +5.6 ns, hold +9.5 ps | sign-off `slack` |
+| Standard-cell power on the workload | release 1.1 goal 38.0 mW (15% below 1.0's 44.71 mW) | 37.02 mW | sign-off `power`, `goals` |
 | Port budgets | the specification's delays, no easier | held | sign-off `sdc` |
-| Port-register skew | 30 ps from the mean register arrival (own); 35.45 ps (sign-off) | -2.8 to +9.3 ps (own, SS); 10.2 ps (sign-off, SS) | `make clock_report`; sign-off `clocks` |
-| SLVT share | at most 35% of logic cells | 25.8% | `make vt_report` |
-| Outline | die 27,660 um2 at most, 4:1 strip, 62% at synthesis | die 27,659.7 um2, core 327.24 x 81.81 um (4.0:1), 62.1% at synthesis, 70.4% placed | sign-off `goals`, `placement`; `make flow_check` |
-| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +1.8 ps | `make latency_report` |
+| Port-register skew | 30 ps from the mean register arrival (own); 35.45 ps (sign-off) | -6.9 to +6.7 ps (own, SS); 9.6 ps (sign-off, SS) | `make clock_report`; sign-off `clocks` |
+| SLVT share | at most 35% of logic cells; 1.0's 25.8% | 12.3% | `make vt_report` |
+| Outline | die 27,660 um2 at most, 4:1 strip, 62% at synthesis (frozen) | die 27,659.7 um2, core 327.24 x 81.81 um (4.0:1), 60.9% at synthesis, 72.9% placed | sign-off `goals`, `placement`; `make flow_check` |
+| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +14.6 ps (flow extraction) | `make latency_report` |
 | Control-register fanout | at most 24 loads | 24 | `make fanout_report` |
 | Sustained rate | 512 cycles a profile, 0 stall cycles | 512 cycles, 0 stall cycles | bench `workload`, sign-off `goals` |
-| Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 2.46% (17.2 mV) | sign-off `ir` |
-| Size | about 82,000 placed cells; synthesized cells at most 164,000 (the locked ceiling) | 70,599 by sign-off's count (buffers and ties aside), 79,833 placed logic cells | sign-off `size`, `placement` |
+| Static IR drop | 3% per rail | VDD 2.53% (17.7 mV), VSS 2.46% (17.3 mV) | sign-off `ir` |
+| Size | about 82,000 placed cells; synthesized cells at most 164,000 (the locked ceiling) | 66,927 by sign-off's count (buffers and ties aside), 87,884 placed cells | sign-off `size`, `placement` |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | sign-off `mutants` |
 | Equivalence, gate-level simulation | proved equal; every run passes | pass | sign-off `equiv`, `rtl`, `gatesim`; `make equiv` |
-| Reset, clock gates and scan | no unknown control output after 6 edges; no gated edge while a gate is closed; every chain shifts | pass | `make reset_x reset_random scan_shift` |
-| Own checks as planted faults | each fails on its bad input | 11 of 11 | sign-off `faults` |
+| Reset, clock gates and scan | no unknown control output after 6 edges; no gated edge while any of the 107 gates is closed; every chain shifts | pass | `make reset_x reset_random scan_shift` |
+| Own checks as planted faults | each fails on its bad input | 12 of 12 | sign-off `faults` |
 
-Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 230 mW, 186 mW of it in
-the macros.
+Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 222.6 mW, 185.6 mW of it
+in the macros.
+
+### Power, release 1.0 against 1.1
+
+Sign-off's power check on the workload, at TT, in mW. The macros' figures are the kit's
+Liberty and the specification's estimates and did not change.
+
+| Group | 1.0 (`36d8232`) | 1.1 (`aec3f31`) |
+|---|---|---|
+| Registers | 23.91 | 16.46 |
+| Clock tree | 8.10 | 6.44 |
+| Logic | 12.70 | 14.13 |
+| of these, leakage | 0.27 | 0.15 |
+| Standard cells | 44.71 | 37.02 |
+| Macros | 185.56 | 185.56 |
+| Total | 230.27 | 222.58 |
+
+Standard-cell leakage at SS (100 C), by the flow's own estimate, fell from 1.70 mW to
+1.01 mW. The clock gates on idle registers and the ring delay lines took most of the
+registers' share (`runs/power-02-clock-gates.rst`), and the flavour recovery on the routed
+database most of the leakage (`runs/power-03-recovery.rst`). `runs/power-01-breakdown.rst`
+has the breakdown of 1.0 that chose them.
 
 ## State
 
-The design is **signed off** and released as version 1.0. The release run of
-`make release` on `36d8232` ended in SIGNOFF PASS with the release bars
-(`runs/release-1.0.rst`). `signoff/pending` is empty.
+The design is **signed off** and released as version 1.1. The release run of
+`make release` on `5798790` ended in SIGNOFF PASS with the release bars and the 1.1 goals
+(`runs/release-1.1.rst`), on the layout of `signoff-03`. `signoff/pending` is empty.
 
-The RTL is frozen at commit `aba6f3e`, the last to change `rtl/`. The outline is
-frozen with it: die 329.40 x 83.97 um (27,659.7 um2), core 327.24 x 81.81 um, set in
-`flow/settings.tcl`, held by the floorplan check and bounded by the locked limits. A
-later change to either needs a reason from a report, a review or a failing test.
+Release 1.1 changed the RTL, which was frozen at `aba6f3e` for 1.0, for the clock gates and
+ring delay lines that the power breakdown asked for. The outline stayed frozen: die 329.40
+x 83.97 um (27,659.7 um2), core 327.24 x 81.81 um, set in `flow/settings.tcl`, held by the
+floorplan check and bounded by the locked limits. The change went through the design review
+again (`doc/design_review.rst`, third review).
 
 There is one level, so flat timing across a hierarchy does not apply.
 
-Closed: the specification and review table, the reference model and cases, the RTL at
-full size with two lanes, the testbench with coverage and mutants in CI, constraints by
-mode, the flow from synthesis to GDS with scan, clock tree, routing and an ECO stage,
-the power grid for the 3% drop, the hand-off views read back once, and the project's
-own checks (four-state and random-start reset with the clock gate check, scan shift
-with the `scan_en` timing rule, latency, fanout, clock, Vt and floorplan reports, flow
-gate), each planted as a sign-off fault.
+Closed: the specification and review tables, the reference model and cases, the RTL at
+full size with two lanes and 107 clock gates, the testbench with coverage and mutants in CI,
+constraints by mode, the flow from synthesis to GDS with scan, clock tree, routing, a flavour
+recovery stage and an ECO stage, the power grid for the 3% drop, the flow's own power
+estimate on the workload's activity, the hand-off views renewed and read back, and the
+project's own checks (four-state and random-start reset with the clock gate check on every
+gate, scan shift with the `scan_en` timing rule, latency, fanout, clock, Vt and floorplan
+reports, the flow gate with both sign-off modes), each planted as a sign-off fault.
 
 Known weaknesses:
 
@@ -82,21 +106,33 @@ Known weaknesses:
   supply metal as far from the pins (`doc/integration.rst`, Views).
 - The macros have typical-only views and no layout, so timing through their pins,
   power and IR drop are estimates, and the GDS holds them as black boxes.
-- Two mutants survive that change nothing at the ports. The transform clock gate's
-  test enable stuck at 1 is caught by the clock gate check of `make reset_x`, and no
-  functional observation tells counter 1's shortened `active` flag apart
-  (`tb/README.rst`).
+- Two mutants of the sign-off draw survive (`signoff-03`): counter 1's shortened `active`
+  flag, argued in `tb/README.rst`, and bit 7 of a TRP's profile count stuck at 0 on its
+  increment (mutant 31), which this draw brought in and which was not analysed before the
+  release. The earlier draw's survivors 6 and 16 are argued there too. A clock gate's
+  enable held at 1 is invisible at the ports and is caught only by the clock gate check of
+  `make reset_x`.
+- Two `else` branches of the gated profile counter in `prs_sequencer` are never reached,
+  because its gate opens only for the branches above them (99.4% of branches).
 - Equivalence removes the layout's register copies before it compares. A copy that
   starts unlike its source while its clock gate stays closed is covered only by
   gate-level simulation from random and all-ones starts.
 - The flow's two-cycle multicycle on `scan_en` rests on a bench assertion that holds
   the stimulus to the tester rule, not on the tester itself.
-- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um. Two more draws
-  ran on the same layout and passed. The draws overlap, so about 134 distinct windows
-  were checked, and no whole-die DRC was run (`runs/release-1.0.rst`).
-- Hold at FF is +6.6 ps. Flat timing at a top has been seen 4 to 6 ps worse than the
-  block alone, so little margin is left if the modem times the block flat.
-- The views were read back in a small top of our own, not in the modem.
+- The flow's setup repairs hold `scan_en` low, as sign-off's functional mode does, and
+  its final check times both modes, but its own extraction still reads within about
+  1 ps of sign-off on the worst path, so setup has little margin over the +14 ps goal.
+- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um. Four more draws ran
+  on the 1.1 layout and passed. The five draws cover 192 distinct windows, 57 draws read
+  from their clips would reach only 279, and no whole-die DRC was run
+  (`runs/release-1.1.rst`).
+- The port slack of the result stream depends on which register near the mean clock
+  arrival a timer takes as the reference, by up to 15 ps. The flow keeps 20 ps in hand
+  there (`constraints/flow.sdc`).
+- The views were read back in a small top of our own, not in the modem. The inputs now
+  need more hold at the pin than in 1.0, because the clock tree's insertion rose by
+  about 60 ps (`doc/integration.rst`).
+- The flow's power estimate reads 2 to 5% above sign-off's.
 - 40 PDN-0110 warnings remain where M6 strap ends at macro edges have no via.
 
 ## Releases
@@ -104,9 +140,10 @@ Known weaknesses:
 | Version | Commit | Delivered |
 |---|---|---|
 | 1.0 | `36d8232` | GDS, abstract LEF, final netlist, SPEF, Liberty at SS and FF, SDC of `func` and `shift`, the latency and fanout reports (`make views`), and the integration notes |
+| 1.1 | `5798790` | the same views from the 1.1 layout. Standard-cell power 37.02 mW against 44.71 mW, from clock gates on idle registers, ring delay lines, a clock tree without `BUFx12f` and flavour recovery; setup +17.3 ps and hold +9.5 ps; SLVT 12.3%; the integration notes renewed for the new insertion and input hold |
 
-Release 1.0 rests on estimates wherever the SRAMs take part: timing through their
-pins, power and the static drop. Its known weaknesses are those listed above.
+Both releases rest on estimates wherever the SRAMs take part: timing through their pins,
+power and the static drop. Release 1.0 stays buildable from its commit.
 
 ## Layout of the repository
 
@@ -135,7 +172,9 @@ simulations.
 release bars, from a clean checkout with `build/` empty. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, and
 the latency and fanout reports) to `build/views/`, and `make views_read` reads them
-back once in a small top and in KLayout.
+back once in a small top and in KLayout. `make power_estimate` runs the workload on the
+final netlist (`POWER_STAGE=cts` on the clock tree stage's) and reports the standard cells'
+power at TT and their leakage at SS.
 
 The project needs the machine's synthesis, layout, simulation and equivalence tools
 (see `tools/`), OpenROAD, Verilator, Python 3 with NumPy, and the `signoff` command,
