@@ -1,14 +1,14 @@
 # SLVT CAP
 # Repairs may take SLVT where a path still fails. If that brings SLVT over its share of the logic
 # cells, the SLVT cells with the most setup slack go back to their LVT twins, and a repair
-# without SLVT then mends what that cost.
+# without SLVT then mends what that cost. Spare gates count in the share but keep their flavour.
 set logic_cells 0
 set slvt_cells {}
 foreach cell [get_cells *] {
     set name [get_property $cell ref_name]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || ![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} continue
     incr logic_cells
-    if {$vt ne "SL"} continue
+    if {$vt ne "SL" || [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} continue
     set slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
         set slack [expr {min($slack, [get_property $pin slack_max])}]

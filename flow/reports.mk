@@ -10,9 +10,9 @@ REPORT_SDC := $(FLOW_ROOT)/constraints/func.sdc
 REPORT_MODEL := $(FLOW_ROOT)/model/prs_model.py
 export REPORT_DIR REPORT_DB REPORT_SDC REPORT_MODEL
 
-.PHONY: reports latency_report fanout_report clock_report vt_report
+.PHONY: reports latency_report fanout_report clock_report vt_report spares_report
 
-reports: latency_report fanout_report clock_report vt_report
+reports: latency_report fanout_report clock_report vt_report spares_report
 
 $(REPORT_DIR):
 	mkdir -p $@
@@ -28,6 +28,9 @@ fanout_report: | $(REPORT_DIR)
 
 clock_report: | $(REPORT_DIR)
 	$(call report_run,clock)
+
+spares_report: | $(REPORT_DIR)
+	$(call report_run,spares)
 
 # SLVT share, then the floorplan check on the final database for the outline and utilization.
 vt_report: | $(REPORT_DIR)

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
-read_db $build/3_1_global.odb
+read_db $build/3_1_spares.odb
 
 # SCAN CHAINS
 # The scan flops are parted into twice as many bands as chains by height, with equal counts.

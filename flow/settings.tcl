@@ -57,6 +57,23 @@ set pin_layer M4
 set place_density 0.72
 set scan_chains 16
 
+# SPARE CELLS
+# A cluster of each kind on a coarse grid of the core, and more where the control units lie.
+# The gates are SLVT, for the paths that a late change lands on; the flops are the design's
+# register. Each kind's inputs go to the cluster's tie cell of the value given.
+set spare_cells {
+    {flop SDFHx1_ASAP7_75t_R 2} {nand NAND2x1_ASAP7_75t_SL 2} {nor NOR2x1_ASAP7_75t_SL 2}
+    {inv INVx1_ASAP7_75t_SL 2} {aoi AOI21x1_ASAP7_75t_SL 1} {oai OAI21x1_ASAP7_75t_SL 1}
+    {ao AO22x1_ASAP7_75t_SL 1} {xor XOR2x1_ASAP7_75t_SL 1} {xnor XNOR2x1_ASAP7_75t_SL 1}
+    {buf BUFx2_ASAP7_75t_SL 1}
+}
+set spare_tie_values {flop 0 nand 0 nor 0 inv 0 buf 0 aoi 1 oai 1 ao 1 xor 1 xnor 1}
+set spare_coarse_columns 14
+set spare_coarse_rows 5
+set spare_control_units {u_front.u_sequencer u_back.u_detector u_front.u_config u_front.u_ingress u_back.u_egress}
+set spare_control_cells 20
+set spare_control_spacing 6
+
 # CLOCK TREE
 # BUFx12f is left out of the tree. As a leaf driver it took most of the tree's internal power
 # for loads that BUFx8 and BUFx4 drive within the slew limit (run power-02).
