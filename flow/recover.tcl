@@ -46,6 +46,25 @@ foreach cell [concat [get_fanout -from $data_inputs -only_cells] [get_fanin -to 
 }
 
 set block [ord::get_db_block]
+
+# So does the buffer tree of scan_en. Both sign-off modes hold scan_en constant, which leaves
+# these cells without slack here, but the flow times them against the two cycles that the scan
+# controller gives the enable.
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {[dict exists $port_cells [$inst getName]]} continue
+        dict set port_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
