@@ -32,3 +32,8 @@ tools_check:
 	@for command in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$command >/dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
+
+# Metal-only ECO: $(call eco_map_run,DIR) maps DIR/cone.v onto the spare kinds as DIR/mapped.v.
+ECO_KINDS := NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 AO22x1 XOR2x1 XNOR2x1 BUFx2 TIEHIx1 TIELOx1
+eco_map_run = ECO_DIR=$(1) ECO_KINDS="$(ECO_KINDS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(GATESYN) $(TOOLS_DIR)/eco_map.tcl > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; exit 1; }
