@@ -1,0 +1,636 @@
+"""Netlist side of the metal-only ECO: the patch logic and the spares that take it."""
+
+import argparse
+import fnmatch
+import json
+import math
+import re
+from collections import defaultdict
+from pathlib import Path
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fake)")
+TIE = {"TIEHIx1": 1, "TIELOx1": 0}
+
+# Spare kinds by master prefix, with their pins as the library names them.
+KINDS = {
+    "TIEHIx1": "const1", "TIELOx1": "const0",
+    "NAND2x1": "nand", "NOR2x1": "nor", "INVx1": "inv", "AOI21x1": "aoi", "OAI21x1": "oai",
+    "AO22x1": "ao", "XOR2x1": "xor", "XNOR2x1": "xnor", "BUFx2": "buf",
+}
+
+# A kind with no free spare left is built from others. Each entry lists gates as
+# (kind, output, inputs), with the gate's own pins as names and t* as inner nets.
+COMPOSITIONS = {
+    "buf": [("inv", "t0", ["A"]), ("inv", "Y", ["t0"])],
+    "inv": [("nand", "Y", ["A", "A"])],
+    "nand": [("oai", "Y", ["A", "A", "B"])],
+    "nor": [("aoi", "Y", ["A", "A", "B"])],
+    "ao": [("nand", "t0", ["A1", "A2"]), ("nand", "t1", ["B1", "B2"]), ("nand", "Y", ["t0", "t1"])],
+    "aoi": [("nand", "t0", ["A1", "A2"]), ("inv", "t1", ["t0"]), ("nor", "Y", ["t1", "B"])],
+    "oai": [("nor", "t0", ["A1", "A2"]), ("inv", "t1", ["t0"]), ("nand", "Y", ["t1", "B"])],
+    "xor": [("nand", "t0", ["A", "B"]), ("nand", "t1", ["A", "t0"]), ("nand", "t2", ["B", "t0"]),
+            ("nand", "Y", ["t1", "t2"])],
+    "xnor": [("xor", "t0", ["A", "B"]), ("inv", "Y", ["t0"])],
+}
+GATE_PINS = {
+    "nand": ["A", "B"], "nor": ["A", "B"], "inv": ["A"], "buf": ["A"], "aoi": ["A1", "A2", "B"],
+    "oai": ["A1", "A2", "B"], "ao": ["A1", "A2", "B1", "B2"], "xor": ["A", "B"], "xnor": ["A", "B"],
+}
+
+
+# NETLISTS
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-F]+|[().,;\[\]:{}=]")
+
+
+def parse_verilog(path):
+    """Flat gate netlist: ports, and each instance's master and pin nets."""
+    text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    inputs, outputs, instances, assigns = set(), set(), {}, []
+    for statement in text.split(";"):
+        tokens = TOKEN.findall(statement)
+        if not tokens:
+            continue
+        head = tokens[0]
+        if head in ("input", "output"):
+            names = [t for t in tokens[1:] if t not in ",[]:" and not t.isdigit()]
+            width = re.search(r"\[(\d+):(\d+)\]", statement)
+            target = inputs if head == "input" else outputs
+            for name in names:
+                if width:
+                    high, low = int(width.group(1)), int(width.group(2))
+                    target.update(f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1))
+                else:
+                    target.add(name)
+        elif head == "assign":
+            assigns.append((unescape(tokens[1]), unescape(tokens[3])))
+        elif head in ("module", "wire", "endmodule") or head.startswith("endmodule"):
+            continue
+        elif len(tokens) > 2 and tokens[2] == "(":
+            pins = {}
+            for match in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)", statement):
+                if match.group(2):
+                    pins[match.group(1)] = unescape(match.group(2))
+            instances[unescape(tokens[1])] = (head, pins)
+    if assigns:
+        raise SystemExit(f"eco: {path} has assign statements, which the cone reader does not follow")
+    return inputs, outputs, instances
+
+
+def unescape(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def parse_lef_directions(paths):
+    directions = defaultdict(dict)
+    for path in paths:
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = words[1]
+            elif words[0] == "PIN" and master:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and master and pin:
+                directions[master][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == master:
+                master = None
+    return directions
+
+
+def parse_def_locations(path):
+    """Centre of every component, in um."""
+    locations, units, in_components = {}, 1000.0, False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                statement += line
+                if ";" not in line:
+                    continue
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+                if match:
+                    locations[unescape(match.group(1)).replace("\\", "")] = (
+                        int(match.group(3)) / units, int(match.group(4)) / units)
+                statement = ""
+    return locations
+
+
+def liberty_functions(paths, masters):
+    """Output pins and their functions of the named cells."""
+    import gzip
+    functions = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        cell = pin = None
+        output = False
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1) if match.group(1) in masters else None
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and pin:
+                    functions.setdefault(cell, {})[pin] = match.group(1)
+    missing = set(masters) - set(functions)
+    if missing:
+        raise SystemExit(f"eco: no Liberty function for {sorted(missing)}")
+    return functions
+
+
+def drivers_of(instances, directions):
+    driver, loads = {}, defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if directions[master].get(pin) == "OUTPUT":
+                driver[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+    return driver, loads
+
+
+# CONES
+def cones(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    directions = parse_lef_directions(args.lefs)
+    base_inputs, base_outputs, base = parse_verilog(args.base)
+    new_inputs, new_outputs, new = parse_verilog(args.new)
+    if base_inputs != new_inputs or base_outputs - {f"scan_out[{i}]" for i in range(64)} != \
+            new_outputs - {f"scan_out[{i}]" for i in range(64)}:
+        raise SystemExit("eco: the ports of the two netlists differ")
+    base_driver, base_loads = drivers_of(base, directions)
+    new_driver, _ = drivers_of(new, directions)
+
+    patterns = [line.strip() for line in Path(args.registers).read_text().splitlines()
+                if line.strip() and not line.startswith("#")]
+    def matches(name, pattern):
+        # Register names hold brackets, so a line is a glob only where it has * or ?.
+        return name == pattern or (("*" in pattern or "?" in pattern) and fnmatch.fnmatchcase(name, pattern))
+
+    changed = sorted(name for name, (master, _) in new.items()
+                     if SEQUENTIAL.match(master) and master.startswith("DFF")
+                     and any(matches(name, p) for p in patterns))
+    if not changed:
+        raise SystemExit("eco: no register of the new netlist matches the list")
+    for pattern in patterns:
+        if not any(matches(name, pattern) for name in changed):
+            raise SystemExit(f"eco: {pattern} matches no register of the new netlist")
+    added = [name for name in changed if name not in base]
+    for register in added:
+        if new[register][1].get("CLK") != "clk":
+            raise SystemExit(f"eco: new register {register} is clocked by {new[register][1].get('CLK')}, "
+                             "and the spare flops are on the free clock")
+
+    # Boundary nets of the cones, by their base netlist's net.
+    boundary = {}
+
+    def base_net_of(net):
+        if net in boundary:
+            return boundary[net]
+        if net in new_inputs:
+            target = input_net(net)
+        elif net in new_driver:
+            instance, pin = new_driver[net]
+            master = new[instance][0]
+            if master.split("_")[0] in TIE:
+                target = f"const:{TIE[master.split('_')[0]]}"
+            elif instance in added:
+                target = f"flop:{instance}"
+            elif instance in base:
+                target = base[instance][1].get(pin)
+                if target is None:
+                    raise SystemExit(f"eco: {instance}/{pin} has no net in the base netlist")
+            else:
+                raise SystemExit(f"eco: {instance} drives the cone but is in neither netlist as a register")
+        elif re.fullmatch(r"\d+'[bh][01]", net):
+            target = f"const:{net[-1]}"
+        else:
+            raise SystemExit(f"eco: net {net} has no driver")
+        boundary[net] = target
+        return target
+
+    def input_net(port):
+        # The input port's buffer, where the flow placed one, gives the net to tap.
+        loads = base_loads.get(port, [])
+        if len(loads) == 1 and base[loads[0][0]][0].startswith("BUF"):
+            return base[loads[0][0]][1]["Y"]
+        return port
+
+    # Each changed register that the base holds gets a patch: its new next state is the base's
+    # D net XOR the difference of the two functions. The difference often leaves out inputs that
+    # both share, such as the register's own output, so the base's timing on them stays as it is.
+    # A new register takes its whole cone.
+    def trace(netlist, driver, roots, stop):
+        cells, seen = set(), set()
+        stack = list(roots)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = driver.get(net)
+            master = netlist[source[0]][0] if source else ""
+            if source is None or SEQUENTIAL.match(master) or master.split("_")[0] in TIE:
+                stop(net)
+                continue
+            cells.add(source[0])
+            for pin, input_name in netlist[source[0]][1].items():
+                if directions[master].get(pin) == "INPUT":
+                    stack.append(input_name)
+        return cells
+
+    new_roots = {register: new[register][1]["D"] for register in changed}
+    new_cells = trace(new, new_driver, new_roots.values(), base_net_of)
+
+    base_boundary = {}
+
+    def base_stop(net):
+        source = base_driver.get(net)
+        master = base[source[0]][0] if source else ""
+        if master.split("_")[0] in TIE:
+            base_boundary[net] = f"const:{TIE[master.split('_')[0]]}"
+        elif source is None and net not in base_inputs:
+            raise SystemExit(f"eco: base net {net} has no driver")
+        else:
+            base_boundary[net] = net
+
+    kept = [register for register in changed if register not in added]
+    old_roots = {register: base[register][1]["D"] for register in kept}
+    old_cells = trace(base, base_driver, old_roots.values(), base_stop)
+
+    # Both cones as logic of their own, from the cells' Liberty functions, over the base's nets
+    # at their boundary. Synthesis maps the outputs onto the spare kinds.
+    functions = liberty_functions(args.liberty, {new[c][0] for c in new_cells} | {base[c][0] for c in old_cells})
+    variables = {}
+    for target in sorted(set(boundary.values()) | set(base_boundary.values())):
+        variables[target] = "1'b" + target[-1] if target.startswith("const:") else f"b{len(variables)}"
+    inputs = sorted((v, t) for t, v in variables.items() if not v.startswith("1'b"))
+    names = {}
+
+    def local(prefix, net, bound):
+        if net in bound:
+            return variables[bound[net]]
+        key = (prefix, net)
+        if key not in names:
+            names[key] = f"{prefix}{len(names)}"
+        return names[key]
+
+    def body(netlist, cells, prefix, bound):
+        lines = []
+        for cell in sorted(cells):
+            master, pins = netlist[cell]
+            for pin, function in functions[master].items():
+                if pin not in pins:
+                    continue
+                expression = re.sub(r"[A-Za-z_]\w*", lambda m: local(prefix, pins[m.group(0)], bound), function)
+                expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                lines.append(f"  assign {local(prefix, pins[pin], bound)} = {expression};")
+        return lines
+
+    lines = body(new, new_cells, "n", boundary) + body(base, old_cells, "o", base_boundary)
+    outputs = {}
+    for index, register in enumerate(changed):
+        new_value = local("n", new_roots[register], boundary)
+        if register in old_roots:
+            old_value = local("o", old_roots[register], base_boundary)
+            lines.append(f"  assign d{index} = {new_value} ^ {old_value};")
+            outputs[f"d{index}"] = {"register": register, "patch": "xor", "old": old_roots[register]}
+        else:
+            lines.append(f"  assign d{index} = {new_value};")
+            outputs[f"d{index}"] = {"register": register, "patch": "whole"}
+    header = ["module eco_cone(" + ", ".join([v for v, _ in inputs] + list(outputs)) + ");"]
+    header += [f"  input {v};" for v, _ in inputs] + [f"  output {d};" for d in outputs]
+    header += [f"  wire {w};" for w in sorted(names.values())]
+    (out / "cone.v").write_text("\n".join(header + lines + ["endmodule"]) + "\n")
+
+    record = {
+        "changed": changed, "added": added,
+        "boundary": {v: t for v, t in inputs},
+        "outputs": outputs,
+        "cone_cells": len(new_cells), "base_cone_cells": len(old_cells),
+    }
+    (out / "cone.json").write_text(json.dumps(record, indent=1) + "\n")
+    print(f"eco: {len(changed)} registers ({len(added)} new), {len(new_cells)} cells in their new cones and "
+          f"{len(old_cells)} in the base's, {len(inputs)} boundary nets")
+
+
+# ASSIGNMENT
+def parse_mapped(path):
+    """The cone after mapping: gates by kind, and the nets that drive the outputs."""
+    text = Path(path).read_text()
+    gates, assigns, constants = [], {}, {}
+    for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M):
+        assigns[unescape(match.group(1))] = unescape(match.group(2))
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S):
+        master = match.group(1)
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        kind = KINDS.get(master.split("_")[0])
+        if kind is None:
+            raise SystemExit(f"eco: mapping left {master}, which no spare kind takes")
+        pins = {p: unescape(n) for p, n in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)", match.group(3))}
+        if kind.startswith("const"):
+            constants[next(iter(pins.values()))] = "1'b" + kind[-1]
+            continue
+        gates.append({"kind": kind, "output": pins.pop("Y"), "inputs": pins})
+    for gate in gates:
+        gate["inputs"] = {pin: constants.get(net, net) for pin, net in gate["inputs"].items()}
+    assigns = {port: constants.get(net, net) for port, net in assigns.items()}
+    for port in list(constants):
+        if re.fullmatch(r"d\d+", port):
+            assigns[port] = constants[port]
+    return gates, assigns
+
+
+def expand(gates, free_counts):
+    """Replace gates whose kind has run out by compositions of other kinds."""
+    needed = defaultdict(int)
+    for gate in gates:
+        needed[gate["kind"]] += 1
+    result, serial = [], 0
+    queue = list(gates)
+    while queue:
+        gate = queue.pop(0)
+        kind = gate["kind"]
+        if needed[kind] <= free_counts.get(kind, 0):
+            result.append(gate)
+            continue
+        if kind not in COMPOSITIONS:
+            raise SystemExit(f"eco: no free spare can take a {kind} gate, and none composes it")
+        needed[kind] -= 1
+        inner = {}
+        for part_kind, output, inputs in COMPOSITIONS[kind]:
+            def net_of(name):
+                if name in gate["inputs"]:
+                    return gate["inputs"][name]
+                if name == "Y":
+                    return gate["output"]
+                return inner.setdefault(name, f"eco_c{serial}_{name}")
+            part = {"kind": part_kind, "output": net_of(output),
+                    "inputs": dict(zip(GATE_PINS[part_kind], [net_of(i) for i in inputs]))}
+            needed[part_kind] += 1
+            queue.append(part)
+        serial += 1
+        if serial > 500:
+            raise SystemExit("eco: compositions do not end")
+    return result
+
+
+def assign(args):
+    out = Path(args.out)
+    record = json.loads((out / "cone.json").read_text())
+    locations = json.loads((out / "locations.json").read_text())
+    gates, assigns = parse_mapped(out / "mapped.v")
+
+    spares = defaultdict(list)
+    for line in Path(args.spares).read_text().splitlines()[1:]:
+        name, kind, master, x, y, state = line.split("\t")
+        if state == "free":
+            spares[kind].append((name, float(x), float(y)))
+    # The patches: a register whose difference is 0 keeps its D net, one whose difference is 1
+    # takes its inverse, and the others an XOR of the D net and the difference. A new register
+    # takes the cone's output as it is.
+    registers, unchanged = {}, []
+    for port, output in record["outputs"].items():
+        register = output["register"]
+        value = assigns.get(port, port)
+        if output["patch"] == "whole":
+            registers[port] = register
+            continue
+        if value == "1'b0":
+            unchanged.append(register)
+            continue
+        patched = f"patch_{port}"
+        if value == "1'b1":
+            gates.append({"kind": "inv", "output": patched, "inputs": {"A": "base:" + output["old"]}})
+        else:
+            gates.append({"kind": "xor", "output": patched, "inputs": {"A": "base:" + output["old"], "B": value}})
+        assigns[patched] = patched
+        registers[patched] = register
+    if unchanged:
+        print(f"eco: {len(unchanged)} registers keep their next state: {' '.join(unchanged)}")
+    gates = expand(gates, {kind: len(items) for kind, items in spares.items()})
+
+    # Anchors: the place of each boundary net's driver and of each changed register.
+    copies = json.loads((out / "copies.json").read_text()) if (out / "copies.json").exists() else {}
+    sinks = [locations["register:" + r] for r in registers.values() if "register:" + r in locations]
+    middle = (sum(p[0] for p in sinks) / len(sinks), sum(p[1] for p in sinks) / len(sinks)) if sinks else None
+    position = {}
+    for port, target in record["boundary"].items():
+        if copies.get(port) and middle:
+            best = min(copies[port], key=lambda c: math.hypot(c[1] - middle[0], c[2] - middle[1]))
+            position[port] = best[1:]
+        elif target in locations:
+            position[port] = locations[target]
+    taken = set()
+    flops = {}
+    gate_of_net = {gate["output"]: gate for gate in gates}
+    users = defaultdict(list)
+    for gate in gates:
+        for net in gate["inputs"].values():
+            users[net].append(gate)
+    sink_places = defaultdict(list)
+    for port, register in registers.items():
+        net = assigns.get(port, port)
+        place = locations.get("register:" + register)
+        if place:
+            sink_places[net].append(place)
+
+    def centre(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # New registers first, between the nets that they read and drive.
+    assignment = {}
+    for register in record["added"]:
+        points = [locations[k] for k in ("register:" + register,) if k in locations]
+        for port, target in record["boundary"].items():
+            if target == f"flop:{register}":
+                for gate in users.get(port, []):
+                    points += [position[n] for n in gate["inputs"].values() if n in position]
+        flops[register] = pick(spares["flop"], taken, centre(points) if points else (0.0, 0.0))
+        position[next(p for p, t in record["boundary"].items() if t == f"flop:{register}")] = flops[register][1:]
+
+    # Gates from the outputs back, each placed between its loads and its placed inputs.
+    order = []
+    seen = set()
+
+    def visit(net):
+        gate = gate_of_net.get(net)
+        if gate is None or id(gate) in seen:
+            return
+        seen.add(id(gate))
+        order.append(gate)
+        for input_net in gate["inputs"].values():
+            visit(input_net)
+
+    for port in registers:
+        visit(assigns.get(port, port))
+    for gate in gates:
+        if id(gate) not in seen:
+            raise SystemExit("eco: a mapped gate reaches no output")
+    for gate in order:
+        points = list(sink_places.get(gate["output"], []))
+        points += [position[user["output"]] for user in users.get(gate["output"], []) if user["output"] in position]
+        points += [position[n] for n in gate["inputs"].values() if n in position]
+        spare = pick(spares[gate["kind"]], taken, centre(points) if points else (0.0, 0.0))
+        assignment[id(gate)] = spare
+        position[gate["output"]] = spare[1:]
+
+    # EDITS
+    edits, listing = [], []
+    net_names = {}
+
+    def layout_net(net):
+        if net.startswith("base:"):
+            return net[5:]
+        if net in record["boundary"]:
+            target = record["boundary"][net]
+            if target.startswith("flop:"):
+                return f"qn:{flops[target[5:]][0]}"
+            return target
+        if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
+            return f"const:{net[-1]}"
+        if net not in net_names:
+            net_names[net] = f"eco_net_{len(net_names)}"
+            edits.append(f"eco_net {net_names[net]}")
+        return net_names[net]
+
+    for register in record["added"]:
+        spare = flops[register][0]
+        edits.append(f"eco_flop {spare} {register}")
+    def nearest_copy(net, x, y):
+        choices = copies.get(net)
+        if not choices:
+            return layout_net(net)
+        return min(choices, key=lambda c: math.hypot(c[1] - x, c[2] - y))[0]
+
+    for gate in order:
+        spare, x, y = assignment[id(gate)]
+        edits.append(f"eco_untie {spare}")
+        for pin, net in sorted(gate["inputs"].items()):
+            edits.append(f"eco_connect {spare} {pin} {tcl_word(nearest_copy(net, x, y))}")
+        edits.append(f"eco_connect {spare} Y {tcl_word(layout_net(gate['output']))}")
+    for port, register in registers.items():
+        net = layout_net(assigns.get(port, port))
+        inst = flops[register][0] if register in flops else register
+        if register in flops:
+            edits.append(f"eco_untie {inst}")
+        edits.append(f"eco_connect {tcl_word(inst)} D {tcl_word(net)}")
+
+    for register in record["added"]:
+        spare, x, y = flops[register]
+        listing.append((spare, "flop", x, y, register))
+    for gate in order:
+        spare, x, y = assignment[id(gate)]
+        listing.append((spare, gate["kind"], x, y, gate["output"]))
+    (out / "edits.tcl").write_text("\n".join(edits) + "\n")
+    with open(out / "spares_used.tsv", "w") as handle:
+        handle.write("spare\tkind\tx_um\ty_um\tnet\n")
+        for row in listing:
+            handle.write("%s\t%s\t%.3f\t%.3f\t%s\n" % row)
+    counts = defaultdict(int)
+    for row in listing:
+        counts[row[1]] += 1
+    print("eco: %d spares used (%s)" % (len(listing), ", ".join(f"{k} {v}" for k, v in sorted(counts.items()))))
+
+
+def pick(candidates, taken, point):
+    best = None
+    for spare in candidates:
+        if spare[0] in taken:
+            continue
+        distance = math.hypot(spare[1] - point[0], spare[2] - point[1])
+        if best is None or distance < best[0]:
+            best = (distance, spare)
+    if best is None:
+        raise SystemExit("eco: no free spare is left for a gate")
+    taken.add(best[1][0])
+    return best[1]
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["cones", "assign"])
+    parser.add_argument("--base")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--new")
+    parser.add_argument("--registers")
+    parser.add_argument("--lefs", nargs="*", default=[])
+    parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--spares")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    if args.step == "cones":
+        cones(args)
+        locate(args)
+    else:
+        assign(args)
+
+
+def locate(args):
+    """Places of the boundary drivers and the changed registers in the base layout."""
+    out = Path(args.out)
+    record = json.loads((out / "cone.json").read_text())
+    components = parse_def_locations(args.def_file)
+    _, _, base = parse_verilog(args.base)
+    directions = parse_lef_directions(args.lefs)
+    driver, _ = drivers_of(base, directions)
+    locations = {}
+    for target in record["boundary"].values():
+        if target in driver and driver[target][0] in components:
+            locations[target] = components[driver[target][0]]
+    for register in record["changed"]:
+        if register in components:
+            locations["register:" + register] = components[register]
+    (out / "locations.json").write_text(json.dumps(locations, indent=1) + "\n")
+
+    # Copies of each boundary net behind the base's buffers and inverter pairs, where a new
+    # gate may tap the signal near itself instead of loading the net at its driver.
+    loads = {}
+    for name, (master, pins) in base.items():
+        for pin, net in pins.items():
+            if directions[master].get(pin) != "OUTPUT":
+                loads.setdefault(net, []).append((name, master))
+    copies = {}
+    for port, target in record["boundary"].items():
+        if target not in driver:
+            continue
+        found, frontier, seen = [], [(target, 0)], {target}
+        while frontier:
+            net, parity = frontier.pop()
+            if parity == 0 and driver[net][0] in components:
+                found.append([net] + list(components[driver[net][0]]))
+            for name, master in loads.get(net, []):
+                match = re.match(r"(BUF|INV)x", master)
+                if not match:
+                    continue
+                output = base[name][1].get("Y")
+                if output and output not in seen:
+                    seen.add(output)
+                    frontier.append((output, parity ^ (match.group(1) == "INV")))
+        copies[port] = found
+    (out / "copies.json").write_text(json.dumps(copies, indent=1) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,105 @@
+source $::env(FLOW_DIR)/settings.tcl
+set eco $::env(ECO_DIR)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $eco/pruned.def
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set layers $::env(ECO_LAYERS)
+lassign [split $layers -] bottom top
+set eco_layers {}
+for {set level [string range $bottom 1 end]} {$level <= [string range $top 1 end]} {incr level} { lappend eco_layers M$level }
+
+# CHANGES
+set new_nets [dict create]
+set gains [dict create]
+set file [open $eco/changes.txt]
+foreach line [split [string trim [read $file]] \n] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        new { dict set new_nets [lindex $fields 1] 1 }
+        gain { dict lappend gains [lindex $fields 1] [lrange $fields 2 3] }
+    }
+}
+close $file
+
+# TAPS
+# New pins of an existing net go onto a tap net of their own, which is routed from them to a pin
+# made of the net's wires on the ECO's layers. The net's own wires stay as they are.
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set anchors [dict create]
+set taps [open $eco/taps.txt w]
+set count 0
+foreach {name pins} $gains {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { error "metal_eco: $name gains pins but has no wires to join" }
+    set boxes {}
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni $eco_layers} continue
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    if {![llength $boxes]} { error "metal_eco: $name has no wire on $layers to join" }
+    foreach box $boxes { dict set anchors $name $box 1 }
+
+    set tap [odb::dbNet_create $block eco_tap_$count]
+    foreach pin $pins {
+        set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    set bterm [odb::dbBTerm_create $tap eco_anchor_$count]
+    $bterm setIoType INPUT
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus PLACED
+    puts $taps "eco_tap_$count $name"
+    incr count
+}
+close $taps
+
+# HELD WIRES
+# The router moves the wires of nets beside those it routes, so every other net becomes
+# special here, with its shapes as fixed boxes. A net's anchor shape is left to its tap's pin.
+set held 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $new_nets $name] || [string match eco_tap_* $name] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        $net setSpecial
+        continue
+    }
+    set skip [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+    set special [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set box [odb::dbSBox_create $special [$shape getTechVia] $x $y NONE]
+            if {[$box xMin] != [$shape xMin] || [$box yMin] != [$shape yMin] || [$box xMax] != [$shape xMax] || [$box yMax] != [$shape yMax]} {
+                error "metal_eco: via [[$shape getTechVia] getName] of $name is not centred on its origin"
+            }
+        } else {
+            set here [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[dict exists $skip $here]} continue
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "metal_eco: $held nets held, [dict size $new_nets] new nets and $count taps to route"
+
+# ROUTING
+set_routing_layers -signal $layers
+global_route -allow_congestion
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $eco/route_drc.rpt -verbose 0
+write_def $eco/routed.def
