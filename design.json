@@ -65,7 +65,7 @@
       "+case=reset +ready=high",
       "+case=random +ready=toggle",
       "+case=random +ready=random +seed=7",
-      "+case=order +ready=toggle"
+      "+case=count +ready=toggle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -413,6 +413,33 @@ def case_saturation():
     return stream
 
 
+def case_count():
+    rng = np.random.RandomState(110)
+    stream = Stream()
+    context = nr_context(n_id=2222, comb=2, symbols=2, first_symbol=4, comb_offset=1, subcarriers=48,
+                         start_prb=30, window_start=40, shift=0, frame_slots=20, noise_word=64, factor=48)
+    channel = Channel(rng, [(1200, 75.0)], noise=150)
+
+    # Each TRP keeps its own count, and saturation passes 128 on TRP 1 only, so this
+    # case takes TRP 6 past bit 7 and past its carry into bit 8.
+    stream.context(6, context)
+    stream.start(6, slot=11, clear=True)
+    counts = []
+    for total in (127, 128, 255, 256):
+        while stream.engine.counts[6] < total:
+            stream.slot(channel)
+        stream.readout(6)
+        counts.append(last_report(stream)["count"])
+
+        # a start without clear keeps the count
+        if total == 128:
+            stream.start(6, slot=0, clear=False)
+
+    expect(counts == [127, 128, 255, 256], "readouts on both sides of bits 7 and 8")
+    expect(last_report(stream)["found"], "count case finds its path")
+    return stream
+
+
 def tuned_slot(stream, trp, rng, delay, noise, wanted_first, gains):
     """Slot whose single path is the weakest of gains that makes offset wanted_first the first bin."""
     context, number, _ = stream.next_symbol()
@@ -782,6 +809,7 @@ CASES = {
     "nr": case_nr,
     "extremes": case_extremes,
     "saturation": case_saturation,
+    "count": case_count,
     "windows": case_windows,
     "order": case_order,
     "reset": case_reset,
