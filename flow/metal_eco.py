@@ -533,17 +533,24 @@ def assign(args):
             edits.append(f"eco_untie {inst}")
         edits.append(f"eco_connect {tcl_word(inst)} D {tcl_word(net)}")
 
+    # Each spare's farthest load: the registers and the spares that its output drives.
+    def reach(net, x, y):
+        points = list(sink_places.get(net, []))
+        points += [assignment[id(user)][1:] for user in users.get(net, [])]
+        return max((math.hypot(px - x, py - y) for px, py in points), default=0.0)
+
     for register in record["added"]:
         spare, x, y = flops[register]
-        listing.append((spare, "flop", x, y, register))
+        port = next(p for p, t in record["boundary"].items() if t == f"flop:{register}")
+        listing.append((spare, "flop", x, y, reach(port, x, y), register))
     for gate in order:
         spare, x, y = assignment[id(gate)]
-        listing.append((spare, gate["kind"], x, y, gate["output"]))
+        listing.append((spare, gate["kind"], x, y, reach(gate["output"], x, y), layout_net(gate["output"])))
     (out / "edits.tcl").write_text("\n".join(edits) + "\n")
     with open(out / "spares_used.tsv", "w") as handle:
-        handle.write("spare\tkind\tx_um\ty_um\tnet\n")
+        handle.write("spare\tkind\tx_um\ty_um\tfarthest_load_um\tdrives\n")
         for row in listing:
-            handle.write("%s\t%s\t%.3f\t%.3f\t%s\n" % row)
+            handle.write("%s\t%s\t%.3f\t%.3f\t%.1f\t%s\n" % row)
     counts = defaultdict(int)
     for row in listing:
         counts[row[1]] += 1
