@@ -47,7 +47,7 @@ proc net_of {inst text} {
     if {[regexp {^qn:(.*)$} $text -> flop]} {
         set net [[[inst_of $flop] findITerm QN] getNet]
     } elseif {[regexp {^const:([01])$} $text -> value]} {
-        set net [$block findNet [cluster_of $inst]_tie$value]
+        set net [$block findNet [cluster_of $inst]_level$value]
     } else {
         set net [$block findNet $text]
     }
@@ -73,7 +73,7 @@ proc eco_untie {name} {
     set cluster [cluster_of $inst]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || ![string match ${cluster}_tie* [$net getName]]} continue
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![string match ${cluster}_level* [$net getName]]} continue
         $net setDoNotTouch 0
         $inst setDoNotTouch 0
         lose $iterm

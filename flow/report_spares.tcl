@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
                 set state used
             }
         } elseif {[$iterm isInputSignal]} {
-            set expected [expr {$kind eq "flop" ? [dict get {D tie0 SI {} SE scan_en CLK {}} $pin] : "tie[dict get $spare_tie_values $kind]"}]
+            set expected [expr {$kind eq "flop" ? [dict get {D level0 SI {} SE scan_en CLK {}} $pin] : "level[dict get $spare_tie_values $kind]"}]
             if {$net eq "NULL"} {
                 lappend problems "$name/$pin open"
             } elseif {$expected eq "scan_en"} {

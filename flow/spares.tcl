@@ -139,7 +139,7 @@ foreach centre [lsort -real -index 0 $centres] {
     set ties [dict create]
     foreach {value entry} [list 0 $tie_low 1 $tie_high] {
         lassign $entry master pin
-        set net [odb::dbNet_create $block ${name}_tie$value]
+        set net [odb::dbNet_create $block ${name}_level$value]
         set tie [odb::dbInst_create $block [$db findMaster $master] ${name}_tie$value]
         [$tie findITerm $pin] connect $net
         $tie setDoNotTouch 1
