@@ -18,6 +18,7 @@ PYTHON := python3
 # MODEL AND CASES
 model:
 	$(PYTHON) tests/test_model.py
+	$(PYTHON) tests/test_metal_eco.py
 
 cases:
 	$(PYTHON) tests/cases/gen_cases.py

@@ -388,7 +388,7 @@ def expand(gates, free_counts):
             queue.append(part)
         serial += 1
         if serial > 500:
-            raise SystemExit("eco: compositions do not end")
+            raise SystemExit(f"eco: no free spare can take a {kind} gate, alone or composed of other kinds")
     return result
 
 

@@ -1,0 +1,88 @@
+import itertools
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "flow"))
+
+import metal_eco  # noqa: E402
+
+FUNCTIONS = {
+    "nand": lambda v: 1 - (v["A"] & v["B"]),
+    "nor": lambda v: 1 - (v["A"] | v["B"]),
+    "inv": lambda v: 1 - v["A"],
+    "buf": lambda v: v["A"],
+    "aoi": lambda v: 1 - ((v["A1"] & v["A2"]) | v["B"]),
+    "oai": lambda v: 1 - ((v["A1"] | v["A2"]) & v["B"]),
+    "ao": lambda v: (v["A1"] & v["A2"]) | (v["B1"] & v["B2"]),
+    "xor": lambda v: v["A"] ^ v["B"],
+    "xnor": lambda v: 1 - (v["A"] ^ v["B"]),
+}
+
+
+def evaluate(gates, inputs):
+    values = dict(inputs)
+    pending = list(gates)
+    while pending:
+        gate = pending.pop(0)
+        if all(net in values for net in gate["inputs"].values()):
+            pins = {pin: values[net] for pin, net in gate["inputs"].items()}
+            values[gate["output"]] = FUNCTIONS[gate["kind"]](pins)
+        else:
+            pending.append(gate)
+    return values["y"]
+
+
+# COMPOSITIONS
+# Each kind, with none of its own spares left, is built from others and keeps its function.
+
+def test_compositions():
+    for kind, pins in metal_eco.GATE_PINS.items():
+        gate = {"kind": kind, "output": "y", "inputs": {pin: pin.lower() for pin in pins}}
+        free = {other: 10 for other in metal_eco.GATE_PINS if other != kind}
+        built = metal_eco.expand([gate], free)
+        assert all(part["kind"] != kind for part in built), kind
+        for values in itertools.product((0, 1), repeat=len(pins)):
+            inputs = {pin.lower(): value for pin, value in zip(pins, values)}
+            expected = FUNCTIONS[kind]({pin: value for pin, value in zip(pins, values)})
+            assert evaluate(built, inputs) == expected, (kind, values)
+
+
+# NO SPARE LEFT
+# A gate that neither its own kind nor a composition can take stops the stage.
+
+def test_no_spare_left():
+    gate = {"kind": "xor", "output": "y", "inputs": {"A": "a", "B": "b"}}
+    try:
+        metal_eco.expand([gate], {"xor": 0, "nand": 3})
+    except SystemExit as stop:
+        assert "no free spare" in str(stop)
+    else:
+        raise AssertionError("an XOR was placed with three NAND2 spares and no XOR2")
+    taken = set()
+    assert metal_eco.pick([("spare_000_nand0", 1.0, 1.0)], taken, (0.0, 0.0))[0] == "spare_000_nand0"
+    try:
+        metal_eco.pick([("spare_000_nand0", 1.0, 1.0)], taken, (0.0, 0.0))
+    except SystemExit as stop:
+        assert "no free spare" in str(stop)
+    else:
+        raise AssertionError("a spare was given out twice")
+
+
+def main():
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if not name.startswith("test_"):
+            continue
+        try:
+            function()
+        except AssertionError as error:
+            failures += 1
+            print(f"FAIL {name}: {error!r}")
+            continue
+        print(f"ok   {name}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
