@@ -134,10 +134,16 @@ def prune(patched_path, changes_path, layers, out_path):
             for index in range(len(statements)):
                 if not keep[index] or patch[index] or not removable(index):
                     continue
-                neighbours = sum(1 for other in range(len(statements))
-                                 if other != index and keep[other] and not patch[other]
-                                 and connected(geometry[index], geometry[other]))
-                if neighbours <= 1:
+                others = [other for other in range(len(statements))
+                          if other != index and keep[other] and not patch[other]]
+                neighbours = sum(1 for other in others if connected(geometry[index], geometry[other]))
+                # A via that joins nothing on one of its two layers is a dead end too.
+                layers = {layer for layer, _ in geometry[index]}
+                open_side = len(layers) == 2 and any(
+                    not any(connected([piece], geometry[other]) for other in others)
+                    and not any(touches(piece[1], term) for term in terminals)
+                    for piece in geometry[index])
+                if neighbours <= 1 or open_side:
                     keep[index] = False
                     changed = True
         for index in range(len(statements)):
