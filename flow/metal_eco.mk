@@ -4,7 +4,7 @@
 # registers whose next state the change alters or adds. The base layout stays as it is.
 ECO_BASE ?= $(FLOW_BUILD)/final
 ECO_DIR ?= $(FLOW_ROOT)/build/metal_eco
-ECO_LAYERS ?= M2-M3
+ECO_LAYERS ?= M2-M4
 ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,$(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	fakeregfile_64x64.lef fakeregfile_32x46.lef fakeram_256x64.lef) $(FLOW_BUILD)/views/fakeregfile_128x64.lef
 ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \

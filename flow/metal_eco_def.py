@@ -97,18 +97,35 @@ def prune(patched_path, changes_path, layers, out_path):
     text = Path(patched_path).read_text()
     bottom, top = layers.split("-")
     changeable = {f"M{i}" for i in range(1, int(top[1:]) + 1)}
-    lost, terms = {}, {}
+    lost, terms, touched = {}, {}, set()
     for line in Path(changes_path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "lose":
             lost.setdefault(fields[1], []).append(tuple(int(v) for v in fields[4:8]))
         elif fields[0] == "term":
             terms.setdefault(fields[1], []).append(tuple(int(v) for v in fields[2:6]))
+        if fields[0] in ("lose", "gain"):
+            touched.add(fields[1])
     found = entries(text)
     edits, removed_total = [], 0
-    for net, pins in lost.items():
+
+    # A touched net that lies wholly on the layers an ECO may change, such as a cluster's tie
+    # net, is routed again whole, so that the router may move it off the pins it gives up.
+    rerouted = []
+    for net in sorted(touched):
         if net not in found:
             raise SystemExit(f"metal_eco: net {net} is not in the patched DEF")
+        begin, end, entry = found[net]
+        header, statements, tail = split_entry(entry)
+        if statements and all(layer in changeable for s in statements for layer, _ in shapes(s)):
+            rerouted.append(net)
+            edits.append((begin, end, join_entry(header, [], tail)))
+            removed_total += len(statements)
+    Path(out_path).with_name("rerouted.txt").write_text("".join(f"{net}\n" for net in rerouted))
+
+    for net, pins in lost.items():
+        if net in rerouted:
+            continue
         begin, end, entry = found[net]
         header, statements, tail = split_entry(entry)
         geometry = [shapes(s) for s in statements]
@@ -161,7 +178,8 @@ def prune(patched_path, changes_path, layers, out_path):
         cursor = end
     pieces.append(text[cursor:])
     Path(out_path).write_text("".join(pieces))
-    print(f"metal_eco: {removed_total} wire statements trimmed from {len(lost)} nets")
+    print(f"metal_eco: {len(rerouted)} nets to route again whole, and {removed_total} wire statements "
+          f"trimmed or cleared")
 
 
 # SPLICE
@@ -171,6 +189,7 @@ def splice(pruned_path, routed_path, changes_path, taps_path, out_path):
     found, routed_found = entries(text), entries(routed)
     new_nets = [line.split("\t")[1] for line in Path(changes_path).read_text().splitlines()
                 if line.startswith("new\t")]
+    new_nets += Path(pruned_path).with_name("rerouted.txt").read_text().split()
     taps = [line.split() for line in Path(taps_path).read_text().splitlines() if line.strip()]
     additions = {}
     for net in new_nets:
@@ -178,7 +197,7 @@ def splice(pruned_path, routed_path, changes_path, taps_path, out_path):
             raise SystemExit(f"metal_eco: new net {net} is missing from a DEF")
         _, statements, _ = split_entry(routed_found[net][2])
         if not statements:
-            raise SystemExit(f"metal_eco: new net {net} has no wires after routing")
+            raise SystemExit(f"metal_eco: net {net} has no wires after routing")
         additions.setdefault(net, []).extend(statements)
     for tap, net in taps:
         if tap not in routed_found:

@@ -22,6 +22,11 @@ foreach line [split [string trim [read $file]] \n] {
     }
 }
 close $file
+set file [open $eco/rerouted.txt]
+foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} { dict set new_nets $name 1 }
+}
+close $file
 
 # TAPS
 # New pins of an existing net go onto a tap net of their own, which is routed from them to a pin
@@ -32,6 +37,7 @@ set anchors [dict create]
 set taps [open $eco/taps.txt w]
 set count 0
 foreach {name pins} $gains {
+    if {[dict exists $new_nets $name]} continue
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} { error "metal_eco: $name gains pins but has no wires to join" }
@@ -96,7 +102,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "metal_eco: $held nets held, [dict size $new_nets] new nets and $count taps to route"
+puts "metal_eco: $held nets held, [dict size $new_nets] nets routed whole and $count taps"
 
 # ROUTING
 set_routing_layers -signal $layers

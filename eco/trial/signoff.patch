@@ -11,12 +11,12 @@
 +
 +# TRIAL ECO
 +# The trial change carried onto the spares of the released layout in build/base, in metal alone.
-+# The ECO may change M1 to M3 and the first two via layers; everything above stays as released.
++# The ECO may change M1 to M4 and the vias V1 to V3; everything above stays as released.
 +[frozen]
 +start = "build/base/centaury_prs.def"
 +keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-+reason = "a metal-only change on the spares, with the clock tree and every layer above M3 held"
++layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
++reason = "a metal-only change on the spares, with the clock tree and every layer above M4 held"
  
  # MODES
  [[mode]]
