@@ -70,6 +70,37 @@ Clock, reset and scan
   the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge. It must
   change at least 1.418 ns before the next rising edge of ``clk``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 105 clusters of spare cells (``spare_NNN_*``), fixed in place. Each holds
+two scan flops on the clock tree and in the scan chains, NAND2, NOR2 and inverters (two
+each), AOI21, OAI21, AO22, XOR2, XNOR2 and a buffer in SLVT, and a tie-high and a tie-low
+cell that hold the spares' inputs. Every cell of the core has a free spare of each kind
+within about 20 um, and the control units have them within about 14 um. ``make reports``
+lists each spare, its place and whether it is free (``build/reports/spares.tsv``).
+
+A functional change after tape-out goes through ``make metal_eco`` on the released layout,
+with ``ECO_NETLIST`` the changed RTL synthesized and ``ECO_REGISTERS`` the registers whose
+next state it alters or adds:
+
+- It builds each changed register's new next state as its old D net XOR the difference of
+  the new and old functions, which leaves out what both share, and a new register's whole
+  cone, and maps that logic onto the spare kinds.
+- Each gate takes the nearest free spare, and a signal of the base is tapped at its
+  nearest buffered copy. A new register takes a spare flop, whose clock and scan stay.
+- Only connections change, on M1 to M4 and the vias V1 to V3. A changed net that lies on
+  those layers alone, such as a cluster's tie net, is routed again whole. On other nets the
+  stubs to pins that leave are trimmed and new pins are joined by short taps. The new wires
+  are routed in a copy of the layout where every other wire is fixed. M5 to M9 and every
+  cell, filler and clock wire stay as released.
+- It writes DEF, GDS, netlist and SPEF under ``build/metal_eco`` and lists the spares used
+  with their places. It stops on a gate that no free spare can take, after trying
+  compositions of other kinds, and on a new register behind a clock gate.
+
+The views of a changed block are written again from its result, and sign-off judges it
+with ``[frozen]`` against the released layout (``eco/trial/signoff.patch``).
+
 Views
 -----
 
@@ -186,8 +217,8 @@ slack under the SDC's uncertainty and derates.
 The models' setup and hold checks carry the block's 5% derates and leave out the clock
 uncertainty. The clock-to-output arcs and the clock tree insertion on ``clk`` are written
 without derates, so the modem must derate the model's cell delays as it derates its own
-cells. Under the derate the block's registers see the edge between 279 and 379 ps after the
-pin at SS (166 and 226 ps at FF).
+cells. Under the derate the block's registers see the edge between 282 and 383 ps after the
+pin at SS (165 and 225 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -196,24 +227,29 @@ pin at SS (166 and 226 ps at FF).
      - SS
      - FF
    * - Clock tree insertion, min to max, without derates
-     - 294 to 361 ps
-     - 174 to 215 ps
+     - 297 to 364 ps
+     - 174 to 214 ps
    * - ``clk`` to ``res_tvalid``
-     - 431 ps
-     - 247 ps
+     - 450 ps
+     - 262 ps
    * - ``clk`` to ``re_tready``
-     - 505 ps
-     - 280 ps
+     - 521 ps
+     - 287 ps
    * - Hold at ``re_tvalid``
-     - 207 ps
-     - 140 ps
+     - 236 ps
+     - 150 ps
    * - Minimum period in the view
-     - 695.1 ps
-     - 420.5 ps
+     - 696.7 ps
+     - 417.0 ps
 
 Release 1.1 builds the tree of ``BUFx8`` and ``BUFx4`` and gates 107 branches, which put
 its insertion about 60 ps above release 1.0's. The hold that the inputs need at the pin rose
 with it.
+
+Release 1.2 adds the 210 spare flops to the tree, which left the insertion within 3 ps of
+1.1's. Its ECO round found no setup repair worth its area, so the result stream's
+clock-to-output and the inputs' hold at the pin are 11 to 58 ps longer than in 1.1, within
+the budgets (the figures above are 1.2's).
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
@@ -224,8 +260,8 @@ with the modem's registers would miss hold there. We read the models under a sma
 a register on every stream pin, and derated every cell of the top, the models included. With
 the top's registers clocked at the model's early and late insertion, as the block's own
 registers are, every pin met its budget with positive setup and hold at both corners. With
-the pin and the top's registers on one edge, the RE inputs missed hold by up to 134 ps and
-``res_tready`` by up to 167 ps.
+the pin and the top's registers on one edge, the RE inputs missed hold by up to 149 ps and
+``res_tready`` by up to 163 ps.
 
 .. list-table::
    :header-rows: 1
@@ -234,19 +270,23 @@ the pin and the top's registers on one edge, the RE inputs missed hold by up to 
      - Least advance of the pin, SS
      - Least advance of the pin, FF
    * - RE stream
-     - 214 ps
-     - 153 ps
+     - 272 ps
+     - 170 ps
    * - ``res_tready``
-     - 230 ps
-     - 147 ps
+     - 241 ps
+     - 156 ps
 
 The advance is how far the edge at the ``clk`` pin must come ahead of the early edge at the
 modem's registers when the data may change right at that edge, as the specification's
 minimum input delay of 0 allows. The figures assume an ideal ``clk`` edge and the data edges
 of an x1 register. A modem tree balanced to the model's insertion gives an advance of at
-least 279 ps at SS and 166 ps at FF under a 5% early derate, which covers both inputs by 49
-and 13 ps. A modem that clocks the pin later than that must add the difference as delay on
-each of these inputs.
+least 282 ps at SS and 165 ps at FF under a 5% early derate. That covers both inputs at SS,
+by 10 ps, and ``res_tready`` at FF, by 9 ps, but leaves the RE stream 5 ps short at FF, where
+the modem must delay the RE inputs by at least 5 ps or clock the pin that much earlier. In 1.1
+the same tree covered both inputs, by 13 ps at FF. The difference comes from the west port
+registers, which 1.2 clocks up to 22 ps after the mean arrival at SS and 13 ps at FF (1.1: 7
+ps). A modem that clocks the pin later still must add the difference as delay on each of
+these inputs.
 
 We timed the models against flat timing of the netlist and SPEF with the same clock edge,
 data edges and launch edge at the pins, and every input agreed within 0.1 ps in setup and

@@ -20,3 +20,5 @@ signoff-03-a10,bf3d9ee,final,17.2,0.0,10.1,,0,27660,81420
 signoff-03-a11,9cf27fc,final,14.0,0.0,9.4,,0,27660,85219
 signoff-03,aec3f31,final,17.3,0.0,9.5,,0,27660,87884
 release-1.1,5798790,final,17.3,0.0,9.5,,0,27660,87884
+signoff-04,4a3d4bd,final,16.8,0.0,7.6,,0,27660,80820
+eco-01,db1207a,eco,16.8,0.0,7.6,,0,27660,80820

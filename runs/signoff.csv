@@ -1,16 +1,16 @@
 name,figure,value
 centaury_prs,bench_profile_cycles,512
 centaury_prs,bench_re_stall_cycles,0
-centaury_prs,cell_area_um2,12573.2
-centaury_prs,cell_power_mw,37.0231
+centaury_prs,cell_area_um2,12150.1
+centaury_prs,cell_power_mw,36.0791
 centaury_prs,core_area_um2,26771.5
 centaury_prs,die_area_um2,27659.7
 centaury_prs,excepted_endpoints,0
 centaury_prs,exceptions,2
-centaury_prs,hold_slack_ns,0.009452
+centaury_prs,hold_slack_ns,0.007641
 centaury_prs,period_ns,0.709
-centaury_prs,power_mw,222.584
-centaury_prs,setup_slack_ns,0.017286
+centaury_prs,power_mw,221.642
+centaury_prs,setup_slack_ns,0.016782
 centaury_prs,synth_cells,66981
-centaury_prs,timed_endpoints,58598
-centaury_prs,wire_length_um,424476
+centaury_prs,timed_endpoints,59010
+centaury_prs,wire_length_um,412508

@@ -19,10 +19,9 @@ strap is a supply pin, and the marks on the west and east edges are the signal p
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff-03` on commit `aec3f31`, whose figures
+Figures come from the whole sign-off run `signoff-04` on commit `4a3d4bd`, whose figures
 `runs/signoff.csv` holds, and from the project's own checks on the same layout. The release
-run of 1.1 (`make release` on `5798790`, from a clean checkout with `build/` empty) rebuilt
-that layout with the same GDS and ended in SIGNOFF PASS (`runs/release-1.1.rst`). Timing
+run of 1.2 is on its way and is recorded in `runs/release-1.2.rst` once it has ended. Timing
 through the SRAMs rests on their typical-only views and is an estimate, and so are power and
 IR drop.
 
@@ -30,28 +29,50 @@ The bar column gives the value that each figure was checked against, and by what
 
 | Target | Bar checked | Measured | Checked by |
 |---|---|---|---|
-| Setup, SS, 709 ps with 20 ps uncertainty and 5% OCV | slack at least 0; release 1.1 goal +14 ps | +17.3 ps | sign-off `slack`, `goals` |
-| Hold, FF, 10 ps uncertainty | slack at least 0; release 1.1 goal +6.5 ps | +9.5 ps | sign-off `slack`, `goals` |
-| Scan shift mode, 10 ns | slack at least 0 | setup +5.6 ns, hold +9.5 ps | sign-off `slack` |
-| Standard-cell power on the workload | release 1.1 goal 38.0 mW (15% below 1.0's 44.71 mW) | 37.02 mW | sign-off `power`, `goals` |
+| Setup, SS, 709 ps with 20 ps uncertainty and 5% OCV | slack at least 0; goal +14 ps | +16.8 ps | sign-off `slack`, `goals` |
+| Hold, FF, 10 ps uncertainty | slack at least 0; goal +6.5 ps | +7.6 ps | sign-off `slack`, `goals` |
+| Scan shift mode, 10 ns | slack at least 0 | setup +5.6 ns, hold +7.6 ps | sign-off `slack` |
+| Standard-cell power on the workload | goal 38.0 mW (15% below 1.0's 44.71 mW) | 36.08 mW | sign-off `power`, `goals` |
 | Port budgets | the specification's delays, no easier | held | sign-off `sdc` |
-| Port-register skew | 30 ps from the mean register arrival (own); 35.45 ps (sign-off) | -6.9 to +6.7 ps (own, SS); 9.6 ps (sign-off, SS) | `make clock_report`; sign-off `clocks` |
-| SLVT share | at most 35% of logic cells; 1.0's 25.8% | 12.3% | `make vt_report` |
-| Outline | die 27,660 um2 at most, 4:1 strip, 62% at synthesis (frozen) | die 27,659.7 um2, core 327.24 x 81.81 um (4.0:1), 60.9% at synthesis, 72.9% placed | sign-off `goals`, `placement`; `make flow_check` |
-| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +14.6 ps (flow extraction) | `make latency_report` |
+| Port-register skew | 30 ps from the mean register arrival (own); 35.45 ps (sign-off) | -0.5 to +22.2 ps (own, SS); 21.2 ps (sign-off, SS) | `make clock_report`; sign-off `clocks` |
+| SLVT share | at most 35% of logic cells; 1.0's 25.8% | 10.6%, spares in | `make vt_report` |
+| Outline | die 27,660 um2 at most, 4:1 strip, 62% at synthesis (frozen) | die 27,659.7 um2, core 327.24 x 81.81 um (4.0:1), 60.9% at synthesis, 71.3% placed | sign-off `goals`, `placement`; `make flow_check` |
+| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +12.3 ps (flow extraction) | `make latency_report` |
 | Control-register fanout | at most 24 loads | 24 | `make fanout_report` |
 | Sustained rate | 512 cycles a profile, 0 stall cycles | 512 cycles, 0 stall cycles | bench `workload`, sign-off `goals` |
-| Static IR drop | 3% per rail | VDD 2.53% (17.7 mV), VSS 2.46% (17.3 mV) | sign-off `ir` |
-| Size | about 82,000 placed cells; synthesized cells at most 164,000 (the locked ceiling) | 66,927 by sign-off's count (buffers and ties aside), 87,884 placed cells | sign-off `size`, `placement` |
+| Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 2.45% (17.2 mV) | sign-off `ir` |
+| Size | about 82,000 placed cells; synthesized cells at most 164,000 (the locked ceiling) | 66,927 by sign-off's count (buffers and ties aside); 80,820 placed logic cells, of which 65,087 from synthesis, 4,463 repair, 6,972 hold buffers, 1,360 register copies, 981 clock tree buffers, 170 port buffers, 107 clock gates and 1,680 spare and tie cells | sign-off `size`, `placement` |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | sign-off `mutants` |
 | Equivalence, gate-level simulation | proved equal; every run passes | pass | sign-off `equiv`, `rtl`, `gatesim`; `make equiv` |
 | Reset, clock gates and scan | no unknown control output after 6 edges; no gated edge while any of the 107 gates is closed; every chain shifts | pass | `make reset_x reset_random scan_shift` |
 | Own checks as planted faults | each fails on its bad input | 12 of 12 | sign-off `faults` |
 
-Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 222.6 mW, 185.6 mW of it
+Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 221.6 mW, 185.6 mW of it
 in the macros.
+
+### Spare cells, release 1.1 against 1.2
+
+Release 1.2 adds 105 clusters of spare cells for metal-only changes (`doc/plan.rst`, Spare
+cells). Sign-off's figures, `signoff-03` against `signoff-04`:
+
+| Figure | 1.1 (`aec3f31`) | 1.2 (`4a3d4bd`) |
+|---|---|---|
+| Spare and tie cells | 0 | 1,680 (1.9% of placed logic cells) |
+| Their area | 0 | 214.3 um2 (0.8% of the core) |
+| Their power on the workload | 0 | 0.372 mW, 0.360 mW of it in the 210 flops' clock pins |
+| Placed logic cells | 87,884 | 80,820 |
+| Cell area | 12,573 um2 | 12,150 um2 |
+| Standard-cell power | 37.02 mW | 36.08 mW |
+| Setup, SS | +17.3 ps | +16.8 ps |
+| Hold, FF | +9.5 ps | +7.6 ps |
+
+The cell count, area and power fell because the ECO round's margin repair found no step worth
+its area on the 1.2 layout, where in 1.1 it had added 0.73 mW and most of 14,533 repair
+cells (`runs/signoff-04-release-1.2.rst`). The trial change went through the metal-only ECO
+stage on 16 spares and passed sign-off's `frozen`, `equiv`, `rtl`, `slack`, `routing`, `drc`,
+`lvs` and `power` with M5 to M9 held (`runs/eco-01-trial.rst`).
 
 ### Power, release 1.0 against 1.1
 
@@ -76,9 +97,10 @@ has the breakdown of 1.0 that chose them.
 
 ## State
 
-The design is **signed off** and released as version 1.1. The release run of
-`make release` on `5798790` ended in SIGNOFF PASS with the release bars and the 1.1 goals
-(`runs/release-1.1.rst`), on the layout of `signoff-03`. `signoff/pending` is empty.
+Release 1.2 adds spare cells and the metal-only ECO stage. Its layout is **signed off** by
+the whole run `signoff-04` (SIGNOFF PASS with the 1.1 goals), and the release run from a
+clean checkout is recorded in `runs/release-1.2.rst` once it has ended. Version 1.1 stays
+released (`runs/release-1.1.rst`). `signoff/pending` is empty.
 
 Release 1.1 changed the RTL, which was frozen at `aba6f3e` for 1.0, for the clock gates and
 ring delay lines that the power breakdown asked for. The outline stayed frozen: die 329.40
@@ -91,7 +113,9 @@ There is one level, so flat timing across a hierarchy does not apply.
 Closed: the specification and review tables, the reference model and cases, the RTL at
 full size with two lanes and 107 clock gates, the testbench with coverage and mutants in CI,
 constraints by mode, the flow from synthesis to GDS with scan, clock tree, routing, a flavour
-recovery stage and an ECO stage, the power grid for the 3% drop, the flow's own power
+recovery stage and an ECO stage, 105 clusters of spare cells, a metal-only ECO stage
+(`make metal_eco`) with its trial change carried through and signed off in a copy of the
+project (`make eco_trial`), the power grid for the 3% drop, the flow's own power
 estimate on the workload's activity, the hand-off views renewed and read back, and the
 project's own checks (four-state and random-start reset with the clock gate check on every
 gate, scan shift with the `scan_en` timing rule, latency, fanout, clock, Vt and floorplan
@@ -106,10 +130,11 @@ Known weaknesses:
   supply metal as far from the pins (`doc/integration.rst`, Views).
 - The macros have typical-only views and no layout, so timing through their pins,
   power and IR drop are estimates, and the GDS holds them as black boxes.
-- Two mutants of the sign-off draw survive (`signoff-03`): counter 1's shortened `active`
-  flag, argued in `tb/README.rst`, and bit 7 of a TRP's profile count stuck at 0 on its
-  increment (mutant 31), which this draw brought in and which was not analysed before the
-  release. The earlier draw's survivors 6 and 16 are argued there too. A clock gate's
+- One mutant of the sign-off draw survives (`signoff-04`): counter 1's shortened `active`
+  flag, argued in `tb/README.rst`. Mutant 31 (bit 7 of a TRP's profile count stuck at 0) is
+  caught by the case `count`, which takes a count through 127, 128, 255 and 256 but not to
+  the end of its range at 65,535, which would take about 400 s of simulation against the
+  bench's 40 s (`tb/README.rst`). It took the place of one of the bench's 12 runs. A clock gate's
   enable held at 1 is invisible at the ports and is caught only by the clock gate check of
   `make reset_x`.
 - Two `else` branches of the gated profile counter in `prs_sequencer` are never reached,
@@ -133,6 +158,15 @@ Known weaknesses:
   need more hold at the pin than in 1.0, because the clock tree's insertion rose by
   about 60 ps (`doc/integration.rst`).
 - The flow's power estimate reads 2 to 5% above sign-off's.
+- The RE inputs need 5 ps more advance at FF than a modem tree balanced to the model's
+  insertion gives, because the west port registers are clocked up to 22 ps after the mean
+  arrival (13 ps at FF); 1.1 had 13 ps to spare (`doc/integration.rst`).
+- The ECO round's margin repair did nothing on the 1.2 layout (laypnr priced every step
+  above its gain), so setup holds +16.8 ps without the 20 ps margin that 1.1's round kept.
+- The metal-only ECO stage was tried on one change. It taps new pins onto a kept net through
+  a pin made of that net's wires, which the router in the scratch copy reports as shorts to
+  the net itself; those markers are not read by the stage, and sign-off's `routing` and `lvs`
+  judged the result. It stops on a new register behind a clock gate.
 - 40 PDN-0110 warnings remain where M6 strap ends at macro edges have no via.
 
 ## Releases
@@ -140,10 +174,11 @@ Known weaknesses:
 | Version | Commit | Delivered |
 |---|---|---|
 | 1.0 | `36d8232` | GDS, abstract LEF, final netlist, SPEF, Liberty at SS and FF, SDC of `func` and `shift`, the latency and fanout reports (`make views`), and the integration notes |
+| 1.2 | pending the release run | the same views from the 1.2 layout with 105 clusters of spare cells (1,680 cells, 0.37 mW), and the metal-only ECO stage (`make metal_eco`) tried on a trial change; standard cells 36.08 mW, setup +16.8 ps, hold +7.6 ps |
 | 1.1 | `5798790` | the same views from the 1.1 layout. Standard-cell power 37.02 mW against 44.71 mW, from clock gates on idle registers, ring delay lines, a clock tree without `BUFx12f` and flavour recovery; setup +17.3 ps and hold +9.5 ps; SLVT 12.3%; the integration notes renewed for the new insertion and input hold |
 
-Both releases rest on estimates wherever the SRAMs take part: timing through their pins,
-power and the static drop. Release 1.0 stays buildable from its commit.
+Every release rests on estimates wherever the SRAMs take part: timing through their pins,
+power and the static drop. Releases 1.0 and 1.1 stay buildable from their commits.
 
 ## Layout of the repository
 
@@ -174,7 +209,9 @@ hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes
 the latency and fanout reports) to `build/views/`, and `make views_read` reads them
 back once in a small top and in KLayout. `make power_estimate` runs the workload on the
 final netlist (`POWER_STAGE=cts` on the clock tree stage's) and reports the standard cells'
-power at TT and their leakage at SS.
+power at TT and their leakage at SS. `make metal_eco ECO_NETLIST=... ECO_REGISTERS=...` maps a
+changed netlist onto the spares of the layout in `build/flow/final`, and `make eco_trial`
+carries `eco/trial` through it and runs sign-off on the result in `build/eco_trial`.
 
 The project needs the machine's synthesis, layout, simulation and equivalence tools
 (see `tools/`), OpenROAD, Verilator, Python 3 with NumPy, and the `signoff` command,
