@@ -21,7 +21,8 @@ strap is a supply pin, and the marks on the west and east edges are the signal p
 
 Figures come from the whole sign-off run `signoff-04` on commit `4a3d4bd`, whose figures
 `runs/signoff.csv` holds, and from the project's own checks on the same layout. The release
-run of 1.2 is on its way and is recorded in `runs/release-1.2.rst` once it has ended. Timing
+run of 1.2 (`make release` on `6e85e29`, from a clean checkout with `build/` empty) rebuilt
+that layout with the same GDS and ended in SIGNOFF PASS (`runs/release-1.2.rst`). Timing
 through the SRAMs rests on their typical-only views and is an estimate, and so are power and
 IR drop.
 
@@ -97,10 +98,10 @@ has the breakdown of 1.0 that chose them.
 
 ## State
 
-Release 1.2 adds spare cells and the metal-only ECO stage. Its layout is **signed off** by
-the whole run `signoff-04` (SIGNOFF PASS with the 1.1 goals), and the release run from a
-clean checkout is recorded in `runs/release-1.2.rst` once it has ended. Version 1.1 stays
-released (`runs/release-1.1.rst`). `signoff/pending` is empty.
+The design is **signed off** and released as version 1.2, which adds spare cells and the
+metal-only ECO stage. The release run of `make release` on `6e85e29` ended in SIGNOFF PASS
+with the release bars and the 1.1 goals (`runs/release-1.2.rst`), on the layout of
+`signoff-04`. `signoff/pending` is empty.
 
 Release 1.1 changed the RTL, which was frozen at `aba6f3e` for 1.0, for the clock gates and
 ring delay lines that the power breakdown asked for. The outline stayed frozen: die 329.40
@@ -174,7 +175,7 @@ Known weaknesses:
 | Version | Commit | Delivered |
 |---|---|---|
 | 1.0 | `36d8232` | GDS, abstract LEF, final netlist, SPEF, Liberty at SS and FF, SDC of `func` and `shift`, the latency and fanout reports (`make views`), and the integration notes |
-| 1.2 | pending the release run | the same views from the 1.2 layout with 105 clusters of spare cells (1,680 cells, 0.37 mW), and the metal-only ECO stage (`make metal_eco`) tried on a trial change; standard cells 36.08 mW, setup +16.8 ps, hold +7.6 ps |
+| 1.2 | `6e85e29` | the same views from the 1.2 layout with 105 clusters of spare cells (1,680 cells, 0.37 mW), and the metal-only ECO stage (`make metal_eco`) tried on a trial change; standard cells 36.08 mW, setup +16.8 ps, hold +7.6 ps |
 | 1.1 | `5798790` | the same views from the 1.1 layout. Standard-cell power 37.02 mW against 44.71 mW, from clock gates on idle registers, ring delay lines, a clock tree without `BUFx12f` and flavour recovery; setup +17.3 ps and hold +9.5 ps; SLVT 12.3%; the integration notes renewed for the new insertion and input hold |
 
 Every release rests on estimates wherever the SRAMs take part: timing through their pins,
