@@ -438,11 +438,11 @@ def at_pin(nets, marker, layers, taps, tap_of, pins_of, routed):
     if len(nets) != 2:
         return None
     for one, other in (nets, nets[::-1]):
-        tap = one if one in taps else tap_of.get(one)
-        if tap is None or other in taps or other in routed or other == taps[tap]:
-            continue
-        if any(layer in layers and touches(box, marker["box"]) for layer, box in pins_of[tap]):
-            return tap
+        for tap in [one] if one in taps else tap_of.get(one, []):
+            if other in taps or other in routed or other == taps[tap]:
+                continue
+            if any(layer in layers and touches(box, marker["box"]) for layer, box in pins_of[tap]):
+                return tap
     return None
 
 
@@ -452,7 +452,9 @@ def judge_markers(markers, taps, shapes_of, pins_of=None, routed=None):
     The tap's pin is a wire taken from its net, so the pin and the net's remaining shapes can show
     a corner or a line end that the whole net does not have. A marker of the tap or its net
     against a net that the scratch routing held, on that pin, is counted with the tap's own."""
-    tap_of = {net: tap for tap, net in taps.items()}
+    tap_of = defaultdict(list)
+    for tap, net in sorted(taps.items()):
+        tap_of[net].append(tap)
     faults, own = [], {}
     for marker in markers:
         nets = [source[4:] for source in marker["sources"] if source.startswith("net:")]
@@ -466,7 +468,10 @@ def judge_markers(markers, taps, shapes_of, pins_of=None, routed=None):
         if not nets or len(nets) != len(marker["sources"]):
             faults.append(f"line {marker['line']}: {where}: a source that is not a net")
         elif len(owners) == 1 and next(iter(owners)) in tap_of:
-            tap = tap_of[next(iter(owners))]
+            # A net with several taps: the marker is the tap's whose pin or wires it lies on.
+            candidates = tap_of[next(iter(owners))]
+            tap = next((tap for tap in candidates if any(
+                layer in layers and touches(box, marker["box"]) for layer, box in shapes_of[tap])), candidates[0])
             if cut:
                 # Cuts of one net must keep their spacing too, so this one stays after the splice.
                 faults.append(f"line {marker['line']}: {where}: a cut of {tap} beside a cut of its own net")

@@ -47,8 +47,35 @@ set iterator [odb::dbWireShapeItr]
 set anchors [dict create]
 set taps [open $eco/taps.txt w]
 set count 0
+# New pins of one net more than 15 um apart go onto taps of their own, each to its nearest wire.
+proc pin_centre {block pin} {
+    set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set groups {}
+set last_tap [dict create]
 foreach {name pins} $gains {
     if {[dict exists $new_nets $name]} continue
+    set clusters {}
+    foreach pin $pins {
+        lassign [pin_centre $block $pin] px py
+        set joined 0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            foreach other [lindex $clusters $i] {
+                lassign [pin_centre $block $other] ox oy
+                if {abs($px - $ox) + abs($py - $oy) <= 15000} {
+                    lset clusters $i [concat [lindex $clusters $i] [list $pin]]
+                    set joined 1
+                    break
+                }
+            }
+            if {$joined} break
+        }
+        if {!$joined} { lappend clusters [list $pin] }
+    }
+    foreach cluster $clusters { lappend groups $name $cluster }
+}
+foreach {name pins} $groups {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} { error "metal_eco: $name gains pins but has no wires to join" }
@@ -67,15 +94,41 @@ foreach {name pins} $gains {
         set dx [expr {max([$shape xMin] - $x, $x - [$shape xMax], 0)}]
         set dy [expr {max([$shape yMin] - $y, $y - [$shape yMax], 0)}]
         set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-        lappend candidates [list [expr {$dx + $dy + ($length < 500 ? 1e9 : 0)}] \
-            [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        set here [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        # A wire that another tap of the net has taken is left to it.
+        if {[dict exists $anchors $name] && [dict exists [dict get $anchors $name] $here]} continue
+        lappend candidates [list [expr {$dx + $dy + ($length < 500 ? 1e9 : 0)}] $here]
+    }
+    if {![llength $candidates] && [dict exists $last_tap $name]} {
+        # Every wire of the net is another tap's: these pins join the last one.
+        foreach pin $pins {
+            set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+            $iterm disconnect
+            $iterm connect [dict get $last_tap $name]
+        }
+        continue
     }
     if {![llength $candidates]} { error "metal_eco: $name has no wire on $layers to join" }
     set rank [expr {[dict exists $skips $name] ? [dict get $skips $name] % [llength $candidates] : 0}]
     set boxes [lmap candidate [lrange [lsort -real -index 0 $candidates] $rank $rank] { lindex $candidate 1 }]
+    # The net's shorter wires (0.1 um or more, so no patch) that meet the chosen one join the pin,
+    # such as the stub above a driver's pin, so that the tap may leave from them too.
+    lassign [lindex $boxes 0] alayer ax0 ay0 ax1 ay1
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni $eco_layers} continue
+        set here [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        if {$here in $boxes || $length < 100} continue
+        if {[dict exists $anchors $name] && [dict exists [dict get $anchors $name] $here]} continue
+        if {[$shape xMin] <= $ax1 && [$shape xMax] >= $ax0 && [$shape yMin] <= $ay1 && [$shape yMax] >= $ay0} {
+            lappend boxes $here
+        }
+    }
     foreach box $boxes { dict set anchors $name $box 1 }
 
     set tap [odb::dbNet_create $block eco_tap_$count]
+    dict set last_tap $name $tap
     foreach pin $pins {
         set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
         $iterm disconnect

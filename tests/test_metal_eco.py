@@ -105,6 +105,24 @@ def test_cut_beside_own_cut():
     assert len(faults) == 1 and "beside a cut of its own net" in faults[0], faults
 
 
+# A net whose new pins lie far apart gets a tap for each group. A marker belongs to the tap on
+# whose pin or wires it lies, and one on neither is a fault.
+def test_two_taps_on_one_net():
+    taps = {"eco_tap_0": "_n_", "eco_tap_1": "_n_"}
+    shapes = {"eco_tap_0": [("M2", (0.0, 0.0, 1.0, 0.1))], "eco_tap_1": [("M3", (20.0, 0.0, 20.1, 1.0))]}
+
+    def marker(line, tap, box, layer):
+        return {"line": line, "type": "Short", "sources": [f"net:{tap}", "net:_n_"], "box": box, "layer": layer}
+
+    on_first = marker(1, "eco_tap_0", (0.5, 0.0, 0.6, 0.1), "M2")
+    on_second = marker(2, "eco_tap_1", (20.0, 0.5, 20.1, 0.6), "M3")
+    faults, own = metal_eco_def.judge_markers([on_first, on_second], taps, shapes)
+    assert not faults and own == {"eco_tap_0": 1, "eco_tap_1": 1}, (faults, own)
+    off_both = marker(3, "eco_tap_1", (10.0, 0.0, 10.1, 0.1), "M2")
+    faults, own = metal_eco_def.judge_markers([off_both], taps, shapes)
+    assert len(faults) == 1 and "off the pin and wires" in faults[0] and not own, (faults, own)
+
+
 def test_unread_marker_line():
     lines = (MARKERS / "route_drc.rpt").read_text().splitlines()
     with tempfile.TemporaryDirectory() as folder:
