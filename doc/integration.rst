@@ -131,9 +131,12 @@ registers whose next state it alters or adds) and ``ECO_DIR``.
   spare flop nearest its cone's placed inputs and loads, whose clock and scan stay.
 - Only connections change, on M1 to M4 and the vias V1 to V3. A changed net that lies on
   those layers alone, such as a cluster's tie net, is routed again whole. On other nets the
-  stubs to pins that leave are trimmed and new pins are joined by short taps. The new wires
-  are routed in a copy of the layout where every other wire is fixed. M5 to M9 and every
-  cell, filler and clock wire stay as released.
+  stubs to pins that leave are trimmed and new pins are joined by short taps. A tap joins the
+  nearest wire of its net of 0.5 um or more on M2 to M4, with the shorter wires that meet it,
+  so that it may leave from a stub above a driver's pin; a net's new pins more than 15 um
+  apart get a tap each. The new wires are routed in a copy of the layout where every other
+  wire is fixed. They are given a rule of twice the spacing, which the router does not keep
+  (run ``eco-03``). M5 to M9 and every cell, filler and clock wire stay as released.
 - It reads every marker of its scratch routing and stops on any that is not a tap against
   its own net. That is a marker whose nets are one tapped net and its tap, lying on the
   tap's pin or wires, or a marker of the tap or its net against a net that the scratch
@@ -310,7 +313,7 @@ Hold at the inputs
 
 The RE stream inputs and ``res_tready`` need their data held after the edge at the ``clk``
 pin for longer than a register's clock-to-output, so a ``clk`` that reached the pin together
-with the modem's registers would miss hold there. We read the models under a small top with
+with the modem's registers would miss hold there. The models were read under a small top with
 a register on every stream pin, and derated every cell of the top, the models included. With
 the top's registers clocked at the model's early and late insertion, as the block's own
 registers are, every pin met its budget with positive setup and hold at both corners. With
@@ -347,7 +350,7 @@ inputs in the flow's constraints would restore the margin at the next base-layer
 A modem that clocks the pin later still must add the difference as delay on each of these
 inputs.
 
-We timed the models against flat timing of the netlist and SPEF with the same clock edge,
+The models were timed against flat timing of the netlist and SPEF with the same clock edge,
 data edges and launch edge at the pins, and every input agreed within 0.1 ps in setup and
 hold at both corners, so no margin is needed for the model itself. Release 1.0 noted 7 to 15
 ps more input hold in the models than in flat timing. That came from the SDC's ``BUFx2``

@@ -183,8 +183,9 @@ foreach net [$block getNets] {
 puts "metal_eco: $held nets held, [dict size $new_nets] nets routed whole and $count taps"
 
 # ROUTING
-# The new wires keep twice the spacing from every other wire, so that they add less coupling to
-# the base's nets, some of which have only a few ps of slack.
+# The new wires are given twice the spacing from every other wire, to add less coupling to the
+# base's nets. The router writes their segments with the default rule and keeps that spacing
+# on few of them (runs/eco-03-enable-tap.rst).
 create_ndr -name eco_spacing -spacing *2
 foreach net [$block getNets] {
     set name [$net getName]

@@ -128,9 +128,10 @@ and the goal, at +9.7 ps on the enable of TRP 5 and +10.4 ps on that of TRP 1. T
 timing split the loss on the TRP 5 path into 6 ps from the tap on the shared decode (13.4 to
 15.1 fF) and 13 ps from 1.6 fF of coupling that the new wires added to the enable itself.
 The splice now leaves out a tap's wire that lies on its net's wire and splits that wire where
-the tap leaves it, and a ``parasitics`` run alone then passed. Every new net is routed with a
-rule of twice the layer's spacing, which took the TRP 5 path from +4.1 to +8.9 ps and the
-flow's worst to +4.7 ps.
+the tap leaves it, and a ``parasitics`` run alone then passed. Every new net was then given a
+rule of twice the layer's spacing, and the routing that followed took the TRP 5 path from +4.1
+to +8.9 ps and the flow's worst to +4.7 ps. The router does not keep that spacing (run
+``eco-03``): the gain came with the rule, not from the spacing that it names.
 
 =============================  =========  =========  =========  =========  =========
 Run                            1          2          3          4          5
@@ -143,8 +144,8 @@ Scratch markers, foreign       not read   62         1 (cut)    0          0
 Setup, sign-off, SS            not run    not run    not run    +11.8 ps   see signoff-05
 =============================  =========  =========  =========  =========  =========
 
-The base's own flow figure is +2.8 ps and its sign-off figure +16.8 ps. Run 5, with spaced
-wires, is the layout of ``signoff-05``. The goal of +14 ps was missed by every version that
+The base's own flow figure is +2.8 ps and its sign-off figure +16.8 ps. Run 5, with the
+spacing rule, is the layout of ``signoff-05``. The goal of +14 ps was missed by every version that
 reached sign-off, because each way for the spares to see a context packet's beat 0 loads the
 parser's decode, whose paths to the eight enables had the least slack of the base, and
 ``signoff/pending`` lists it.

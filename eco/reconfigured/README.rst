@@ -50,7 +50,8 @@ Cost against the spares
 -----------------------
 
 Each version of the RTL was put through the stage before it was taken
-(``runs/eco-02-reconfigured.rst``). The worst setup slack is the stage's, with the flow's
+(``runs/eco-02-reconfigured.rst``; the last row, with the same RTL and a better tap, is
+``runs/eco-03-enable-tap.rst``). The worst setup slack is the stage's, with the flow's
 extraction at SS, where the base reads +2.8 ps.
 
 ==========================================  =====  =====  =============  ===============================
@@ -59,7 +60,8 @@ RTL                                         Flops  Gates  Farthest load  Worst s
 Flags decode the head of the stream         9      119    68.7 um        -93.1 ps, 12 gate levels
 Events registered, then flags               14     107    54.4 um        -39.9 ps, head registers loaded
 Flags take the per-TRP gate enables         18     52     31.5 um        +7.0 ps, sign-off +11.8 ps
-One event, TRP from ``context_trp``         11     68     55.8 um        +4.7 ps, new wires spaced
+One event, TRP from ``context_trp``         11     68     55.8 um        +4.7 ps, sign-off +12.4 ps
+The same, tap joined at the driver's stub   11     68     55.8 um        +4.9 ps, sign-off +14.9 ps
 ==========================================  =====  =====  =============  ===============================
 
 The last version takes 11 of the 210 free spare flops and 68 of the 1,260 free gates
