@@ -26,3 +26,5 @@ release-1.2,6e85e29,final,16.8,0.0,7.6,,0,27660,80820
 eco-02-run4,288abd0,eco,11.8,0.0,7.6,,0,27660,80820
 signoff-05a,16ff555,eco,9.7,0.0,7.6,,0,27660,80820
 signoff-05,6b2f996,eco,12.4,0.0,7.6,,0,27660,80820
+eco-03,6c2274b,eco,14.9,0.0,7.6,,0,27660,80820
+signoff-06,e4d88e2,eco,14.9,0.0,7.6,,0,27660,80820
