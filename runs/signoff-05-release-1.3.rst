@@ -62,9 +62,9 @@ DRC windows
 -----------
 
 The change touched 54 of the die's 297 windows of 10 um, those whose wires or vias differ
-between the base's DEF and the final DEF (``flow/drc_windows.py --changed``). We read the
-windows of seeds 1 to 12 from the clips that a run writes before its deck starts, and ran the
-``drc`` group with ``--seed`` 2, 12, 4, 1, 8 and 11, each in a folder of its own, beside this
+between the base's DEF and the final DEF (``flow/drc_windows.py --changed``). The
+windows of seeds 1 to 12 were read from the clips that a run writes before its deck starts, and
+the ``drc`` group ran with ``--seed`` 2, 12, 4, 1, 8 and 11, each in a folder of its own, beside this
 run. Every run passed with no marker outside the rules that stock blocks break too::
 
     default   PASS  drc  3 of 3 items passed   42,613 stock-rule markers, not judged

@@ -183,7 +183,7 @@ Known weaknesses:
 - The port slack of the result stream depends on which register near the mean clock
   arrival a timer takes as the reference, by up to 15 ps. The flow keeps 20 ps in hand
   there (`constraints/flow.sdc`).
-- The views were read back in a small top of our own, not in the modem. The inputs now
+- The views were read back in a small top of the project's, not in the modem. The inputs now
   need more hold at the pin than in 1.0, because the clock tree's insertion rose by
   about 60 ps (`doc/integration.rst`).
 - The flow's power estimate reads 2 to 5% above sign-off's.
