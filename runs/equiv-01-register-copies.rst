@@ -1,7 +1,7 @@
 Equivalence 1: the layout's register copies
 ===========================================
 
-We proved the final netlist of the flow equal to the RTL on the routed database of ``f938182``
+The final netlist of the flow was proved equal to the RTL on the routed database of ``f938182``
 (13,796 registers, scan stitched, with scan_en held at 0 and the scan outputs taken off both
 sides). The flow's last register copies (``flow/clone_registers.tcl``) are 723 copies of 376
 sources, named ``NAME_copyN``. The copies that the RTL writes for fanout keep their RTL names and

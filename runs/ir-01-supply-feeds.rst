@@ -23,7 +23,7 @@ Cause
 The worst pins in ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` are the supply pins of the
 two 32x46 register files of ``g_stage[2]``, then the 128x64 banks of the combine buffer. The
 worst standard cells see 28.7 mV on VDD and 34.5 mV on VSS, in the west half near the long edges
-and between the feed lines. We ran sign-off's own solver script again with the feeds and layer
+and between the feed lines. Sign-off's own solver script ran again with the feeds and layer
 resistances changed, to part the two causes:
 
 =========================================  ============  ===========  ============  ===========

@@ -16,9 +16,9 @@ stop for lack of room. It stopped because it judged the remaining steps too dear
     worst slack max -65.1
     tns max -1791.2
 
-The outline is fixed by the 62% rule, so cell area inside it costs us little against period. We
-set the repair's price to 10% of area for 1% of period (``tools/hooks/constraints.tcl``) and
-placed again. Area grew by 0.5%.
+The outline is fixed by the 62% rule, so cell area inside it costs little against period. The
+repair's price is set to 10% of area for 1% of period (``tools/hooks/constraints.tcl``), and the block
+was placed again. Area grew by 0.5%.
 
 =========  ========  =========  ==========  ==============
 Run        WNS (ps)  TNS (ps)   Area (um2)  SLVT share

@@ -14,8 +14,8 @@ combiner's and the drain's bank muxes form one cloud of logic (see ``place-03-ma
 The flow's own constraints leave ``scan_en`` free, so that shift hops behind the clock gates get
 hold repair. With the functional 285 ps input budget, its buffer tree had about 370 ps to reach
 flops 330 um away, and the repair spent itself there. In functional mode ``scan_en`` is held low
-by case analysis at sign-off, and in shift mode it has 6 ns after the tester's 40%. We gave its
-paths two functional cycles in ``constraints/flow.sdc`` (``set_multicycle_path -setup 2``, hold at
+by case analysis at sign-off, and in shift mode it has 6 ns after the tester's 40%. Its
+paths get two functional cycles in ``constraints/flow.sdc`` (``set_multicycle_path -setup 2``, hold at
 the same edge), which is still far tighter than shift, with the reason written above it.
 Sign-off's mode files are unchanged.
 

@@ -1,7 +1,7 @@
 Power 1: where the standard cells' power goes in release 1.0
 ===========================================================
 
-We rebuilt the release 1.0 layout from ``13ef70a`` (its GDS has the released sum,
+The release 1.0 layout was rebuilt from ``13ef70a`` (its GDS has the released sum,
 ``2c20816...``) and ran sign-off's power check alone on it
 (``signoff run --only power``). It gave 230.27 mW on the workload, of which 185.56 mW are the
 macros' estimates and 44.71 mW the standard cells: 23.91 mW in registers, 8.10 mW in the clock
@@ -13,7 +13,7 @@ every net as SAIF. ``make power_estimate`` then reads that activity into the lay
 the stage's wires (extracted for the final database, estimated from placement for
 ``POWER_STAGE=cts``) and reports the standard cells by group at TT, and their leakage at SS.
 On the same 1.0 database it gave 46.56 mW, which is 1.85 mW (4.1%) above sign-off's figure.
-We judge levers by the difference between two estimates and confirm the result with sign-off.
+Levers are judged by the difference between two estimates, and the result confirmed with sign-off.
 
 Standard-cell leakage is 0.26 mW at TT and 1.70 mW at SS (100 C) by the flow's estimate.
 
@@ -145,5 +145,5 @@ Vt and size recovery on the routed database     0.5 to 1.0 mW     12.7 mW of log
 
 Not taken: the Gold generator's pipeline registers (0.95 mW) run freely and load new values
 only when the sequencer's target changes, which no single signal marks. A gate there would need
-an enable derived from every input of the pipeline, and we left it. The egress data registers
+an enable derived from every input of the pipeline, and it stays. The egress data registers
 (0.13 mW) have 16 ps of setup slack at their enable, too little for a gate early in the tree.

@@ -4,7 +4,7 @@ Power 2: clock gates on idle registers, ring delay lines and leaf buffers
 The breakdown of release 1.0 (``power-01``) found about 4,000 registers that change in under
 1% of the workload's cycles and still take 1 to 1.7 uW each at their clock pins, and 1,872
 shift-register stages in the transform's delay lines of 16, 8 and 4 samples that clock every
-sample once per stage. We took the levers in three runs, each through the whole flow (under
+sample once per stage. The levers went in three runs, each through the whole flow (under
 two minutes) and the flow's power estimate on its own netlist's workload activity.
 
 Changes
@@ -65,5 +65,5 @@ mean arrival at SS in ``a2`` and -10.1 to +14.7 ps in ``a3``. Clock insertion ro
 359-380 ps (``a2``) to 372-404 ps (``a3``) at the tree stage.
 
 Not taken: gates on the Gold generator's free-running pipeline and on the egress data
-(``power-01``), and a change of the tree's sink clusters, for which we found no cause in
+(``power-01``), and a change of the tree's sink clusters, for which no cause was found in
 the reports that a setting would mend.

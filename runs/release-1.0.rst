@@ -61,7 +61,7 @@ DRC windows
 -----------
 
 The kit's deck runs on 60 of the die's 297 windows of 10 um, drawn by sign-off. On the same
-layout we also ran the ``drc`` group with ``--seed 2`` and ``--seed 3``, each in a folder of its
+layout the ``drc`` group also ran with ``--seed 2`` and ``--seed 3``, each in a folder of its
 own. Both passed, with no marker outside the rules that stock blocks break too (43,008 and
 41,009 such markers, not judged)::
 
@@ -70,7 +70,7 @@ own. Both passed, with no marker outside the rules that stock blocks break too (
 
 The windows are given as column/row of the window's centre in steps of 10 um from the die's
 south-west corner, read from the clip that each window's GDS holds. The deck's own grid is
-offset from ours, so two windows of a draw can fall on one index. Read so, the three draws
+offset from the project's grid, so two windows of a draw can fall on one index. Read so, the three draws
 cover about 134 distinct windows, and no whole-die DRC was run.
 
 Default draw (``signoff-02`` and this run)::
@@ -98,4 +98,4 @@ Default draw (``signoff-02`` and this run)::
 
 Not run at the release: a whole-die DRC, DRC and LVS with real SRAM layouts (the kit has
 none), and the hand-off views in the modem's top level (``runs/views-02-read-back.rst`` reads
-them in a small top of our own).
+them in a small top of the project's).

@@ -28,7 +28,7 @@ DRC windows
 -----------
 
 The kit's deck runs on 60 of the die's 297 windows of 10 um, drawn by sign-off. On the
-release layout we also ran the ``drc`` group with ``--seed`` 42, 41, 11 and 13, each in
+release layout the ``drc`` group also ran with ``--seed`` 42, 41, 11 and 13, each in
 a folder of its own, two at a time beside the other runs. All passed with no marker outside
 the rules that stock blocks break too (42,132 to 43,685 such markers, not judged).
 ``flow/drc_windows.py`` places each window on the die's grid of 33 by 9 from the clip of
@@ -67,10 +67,10 @@ its routing layers. The five draws cover 192 distinct windows::
         25/0, 25/1, 25/2, 25/3, 25/4, 26/0, 26/1, 26/2, 27/5, 27/6, 27/7, 28/1, 28/4, 28/6, 28/8,
         29/0, 29/1, 29/2, 29/3, 29/8, 30/1, 30/2, 30/3, 30/4, 31/0, 32/6
 
-The seeds were chosen from the draws of 57 seeds, whose windows we read from the clips
+The seeds were chosen from the draws of 57 seeds, whose windows were read from the clips
 that each run writes before its deck starts (on an earlier layout, since the draw does not
 follow the layout: seeds 41 and 42 matched those reads in 56 and 57 of their 60 windows,
-the rest falling on neighbours of our grid). Those 57 draws together reach
+the rest falling on neighbours of the project's grid). Those 57 draws together reach
 only 279 windows. The 18 windows that none of them drew lie mostly over SRAMs, which have no
 layout, and sign-off draws such windows rarely. The goal of every window drawn once was
 therefore not reached, and no whole-die DRC was run.

@@ -1,7 +1,7 @@
 Reports 1: hand-off and target reports on the final layout
 ==========================================================
 
-We ran ``make reports`` on the final database of the flow at ``be5b537``
+``make reports`` ran on the final database of the flow at ``be5b537``
 (``build/flow/final/centaury_prs.odb`` with its SPEF, WNS +17.4 ps and 19,086 um2 as in
 ``flow-03``). Timing is read with ``constraints/func.sdc``. All four reports passed. The layout
 was not rebuilt for them.

@@ -16,5 +16,5 @@ run ``flow-01`` holds 81,207 logic cells, against the 82,000 planned.
 
 One lane would take about 40% of the datapath off and halve the rate, which would
 miss the sustained rate of one profile per 512 cycles and leave the placed count far
-below 82,000. We keep ``LANES = 2``, the planned and largest accepted value, which
+below 82,000. ``LANES = 2`` stays, the planned and largest accepted value, which
 comes nearest to the planned size.

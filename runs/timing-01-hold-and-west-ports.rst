@@ -3,7 +3,7 @@ Timing 1: hold at FF and the west port registers of release 1.2
 
 Release 1.2 signed off with hold at FF falling from +9.5 ps (1.1) to +7.6 ps, and with the west
 port registers clocked up to 22.2 ps after the mean register arrival at SS, against 6.7 ps in
-1.1. Neither had been analysed. We timed the released layouts of 1.1 (``aec3f31``) and 1.2
+1.1. Neither had been analysed. This run timed the released layouts of 1.1 (``aec3f31``) and 1.2
 (``4a3d4bd``) with their extracted parasitics from the flow, one corner loaded in each session,
 in both sign-off modes, and traced the clock tree of both at SS and FF. Nothing was rebuilt.
 

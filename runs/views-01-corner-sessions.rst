@@ -3,15 +3,15 @@ Hand-off views 1: one corner a session
 
 The Liberty views feed the modem's timing, so a fast view that carried slow delays
 would hide hold misses there. ``make views`` already writes each corner in a session
-of its own. We checked the result on the layout of ``faecd9d`` and looked at two
+of its own. The result was checked on the layout of ``faecd9d``, with two
 further causes of a wrong view.
 
 The two views differ as corners should. At the smallest input slew and load, ``clk``
 to ``res_tvalid`` is 416 ps in the SS view and 243 ps in the FF view, and the clock
 tree insertion on the ``clk`` pin is 283 to 331 ps against 172 to 201 ps.
 
-The functional SDC gives every input, ``clk`` among them, a ``BUFx2`` driver. We wrote
-the FF view once more from a copy of the SDC without ``set_driving_cell``. The two
+The functional SDC gives every input, ``clk`` among them, a ``BUFx2`` driver. The
+FF view was written once more from a copy of the SDC without ``set_driving_cell``. The two
 Liberty files were identical byte for byte, so the driver does not enter the arcs and
 the SDC stays as it is.
 

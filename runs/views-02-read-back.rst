@@ -62,7 +62,7 @@ res_tready, hold    +75.3     +63.2     +31.2     +25.5
 Setup at the inputs agrees within 5 ps. The outputs read 14 to 37 ps better in setup and 8 to
 9 ps worse in hold under the small top, because a capturing register loads each output with
 0.5 fF where the SDC puts 10 fF on the result and 2 fF on ``re_tready``. Hold at the inputs
-reads 7 to 15 ps better in the model than flat, which we have not explained. The integration
+reads 7 to 15 ps better in the model than flat, which is not explained. The integration
 notes ask the modem for 15 ps of advance beyond what the model gives for that reason.
 
 With the ``clk`` pin and the top's registers on one edge, both kinds of stream input miss

@@ -3,8 +3,8 @@ Hand-off views 3: renewed for release 1.1, and the models' input hold
 
 Release 1.0's read-back (``views-02``) found the RE inputs and ``res_tready`` needing 7 to 15
 ps more hold in the Liberty models than in flat timing of the netlist and SPEF, with no cause
-found. We looked for it on the first clock-gated layout (``a1`` of ``power-02``) and then
-renewed every view on the release 1.1 layout.
+found. It was sought on the first clock-gated layout (``a1`` of ``power-02``), and then
+every view was renewed on the release 1.1 layout.
 
 Cause of the difference
 -----------------------

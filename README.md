@@ -224,7 +224,7 @@ power and the static drop. Releases 1.0 to 1.2 stay buildable from their commits
 | `rtl/` | SystemVerilog, one module a file; `prs_pkg.sv` holds the sizes (`LANES`) |
 | `model/` | bit-exact reference model and the twiddle table |
 | `tb/` | top-level testbench, macro simulation models, sign-off simulations |
-| `tests/` | model self-checks; `tests/cases/` holds the generated cases and the bad inputs of our own checks |
+| `tests/` | model self-checks; `tests/cases/` holds the generated cases and the bad inputs of the project's own checks |
 | `constraints/` | sign-off modes `func` and `shift`, and the flow's own constraints |
 | `flow/` | one layout script per stage, the floorplan check, the flow gate and the reports |
 | `tools/` | everything specific to the installed synthesis, layout, simulation and equivalence tools, with their versions ([tools/README.rst](tools/README.rst)) |
