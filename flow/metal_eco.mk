@@ -43,7 +43,8 @@ define metal_eco_steps
 endef
 
 # BASE CHECK
-# The base must be release 1.2's layout, byte for byte in its GDS and DEF.
+# The base must be release 1.2's layout, byte for byte in its GDS and DEF. The check runs
+# silent, so that only a difference prints its message (planted fault base_sum_wrong).
 BASE_VIEWS := $(addprefix $(FLOW_BUILD)/base/$(FLOW_TOP).,odb def v spef)
 base_sums = cd $(FLOW_ROOT) && sha256sum --check --strict $(BASE_ECO)/base.sha256 \
 	|| { echo "base: the layout is not release 1.2's"; exit 1; }
@@ -52,7 +53,7 @@ $(BASE_VIEWS): $(FLOW_BUILD)/base/$(FLOW_TOP).gds ;
 
 .PHONY: base_check metal_eco
 base_check: $(call kept,$(FLOW_BUILD)/base/$(FLOW_TOP).gds)
-	$(base_sums)
+	@$(base_sums)
 
 # RELEASE LAYOUT
 # The base with the change of eco/reconfigured, carried by the stage above.
@@ -63,7 +64,7 @@ $(eval $(call stamp,metal_eco,$(FLOW_BUILD)/base/$(FLOW_TOP).gds $(BASE_VIEWS) $
 	$(BASE_ECO)/registers.txt $(ECO_STAGE)))
 $(FLOW_BUILD)/final/$(FLOW_TOP).gds: $(FLOW_BUILD)/metal_eco.sum $(FLOW_BUILD)/views/fakeregfile_128x64.lef \
 		| $(FLOW_BUILD)/final
-	$(base_sums)
+	@$(base_sums)
 	$(metal_eco_steps)
 	cp $(addprefix $(ECO_DIR)/final/$(FLOW_TOP).,odb def v spef) $(FLOW_BUILD)/final/
 	cp $(ECO_DIR)/final/$(FLOW_TOP).gds $@
