@@ -80,6 +80,21 @@ one pitch from another wire (1,058 um along base wires on M4). The gain that ``e
 its fifth run came with the rule but not from the spacing it names; that record and the README
 now say so.
 
+Finding: extraction outside the change
+--------------------------------------
+
+The transform's path to ``g_stage[1]...g_lane[1].i_cosine_high[13]`` read +17.9 ps on the
+``signoff-05`` layout and +15.3 ps on this one in sign-off's timing, though none of its nets
+changed and the nearest changed net lies about 20 um away. In the flow's timing the
+difference sits in the first net of the path,
+``u_fft.g_stage[1].u_column_even.lane1_out[0]$_DFF_P__copy2_q``, whose wires are the same in
+all three layouts: the flow's extraction gives it 7.54, 8.34 and 8.97 fF on the base and the
+two 1.3 layouts, and sign-off's 8.69 fF on this one (its extraction of ``signoff-05`` was not
+kept). Sign-off's extraction repeats exactly on one layout (``signoff-06``, the release run
+and the run of ``slack`` alone give the same value), so the figure moves with the layout as a
+whole and not by chance. Its cause was not found; a change of a few ECO nets can move an
+unchanged path by a few ps.
+
 Stage figures
 -------------
 

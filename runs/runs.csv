@@ -28,3 +28,4 @@ signoff-05a,16ff555,eco,9.7,0.0,7.6,,0,27660,80820
 signoff-05,6b2f996,eco,12.4,0.0,7.6,,0,27660,80820
 eco-03,6c2274b,eco,14.9,0.0,7.6,,0,27660,80820
 signoff-06,e4d88e2,eco,14.9,0.0,7.6,,0,27660,80820
+release-1.3,25ac68e,eco,14.9,0.0,7.6,,0,27660,80820
