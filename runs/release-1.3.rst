@@ -54,11 +54,12 @@ folders: "changed windows drawn: 53 of 53; not drawn: none"). No whole-die DRC w
 CI
 --
 
-CI_    PASS  frozen       17 of 17 items passed, 173 s
-    PASS  slack        36 of 36 items passed, 695 s
-    PASS  equiv        6 of 6 items passed, 1363 s
-    PASS  drc          3 of 3 items passed, 1620 s
-    PASS  goals        6 of 6 items passed, 0 s
-    PASS  faults       13 of 13 items passed, 97 s
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS centaury_prs: 31 passed; not applicable: antenna, rebuilt, levels
+``.ci/run`` ran on a clean clone of ``25ac68e`` with an empty ``HOME`` and passed in 916 s
+(15 min 16 s). It ran ``make ci``: the model and stage tests, ``signoff run --only
+lock,design,bench,coverage,mutants`` (5 passed: bench 15 of 15, coverage 3 of 3, mutants 2 of 2,
+239 s), the flow to the final layout, the floorplan check, the results gate (8 passed, 0
+pending; functional setup +4.9 ps and hold +7.6 ps by the flow's extraction, shift setup
++5613.1 ps), ``signoff run --early`` on the placed DEF (placement, exceptions, constrained and
+sdc passed), equivalence (the RTL against the netlist in 44 s, the register copies in 5 s), the
+latency, fanout, clock, Vt and spares reports, the reset simulations, and the scan shift
+simulation of 16 chains (14,118 flops, 54,154 output bits checked).
