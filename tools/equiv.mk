@@ -19,6 +19,11 @@ EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT, \
 	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64, \
 	$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_REMOVED_PORTS := scan_out
+# A metal-only change is checked by pointing these at its synthesis, layout and spares list.
+EQUIV_SYNTH ?= $(FLOW_BUILD)/synth
+EQUIV_LAYOUT ?= $(FLOW_BUILD)/final
+EQUIV_SPARES ?=
+EQUIV_RTL ?= $(FLOW_RTL)
 
 # Job file from a template in tools/equiv: $(call equiv_job,NAME)
 equiv_job = sed -e "s|@TOP@|$(FLOW_TOP)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
@@ -30,14 +35,14 @@ equiv_check = cd $(EQUIV_DIR) && start=$$(date +%s); $(EQCHECK) --config $(1).ya
 	test $$status -eq 0
 
 .PHONY: equiv
-equiv: $(FLOW_BUILD)/final/$(FLOW_TOP).gds $(ECO_SYNTH)/$(FLOW_TOP).v
+equiv: $(EQUIV_LAYOUT)/$(FLOW_TOP).gds $(EQUIV_SYNTH)/$(FLOW_TOP).v
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/*.yaml $(EQUIV_DIR)/*.json $(EQUIV_DIR)/*.out $(EQUIV_DIR)/*.log
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top $(FLOW_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(FLOW_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	cp -r $(ECO_SYNTH)/stages $(EQUIV_DIR)/in/stages
-	python3 $(TOOLS_DIR)/equiv/inputs.py --spares $(FLOW_BUILD)/eco/spares_used.tsv $(FLOW_BUILD)/final/$(FLOW_TOP).v \
+	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/in/stages
+	python3 $(TOOLS_DIR)/equiv/inputs.py $(if $(EQUIV_SPARES),--spares $(EQUIV_SPARES)) $(EQUIV_LAYOUT)/$(FLOW_TOP).v \
 		$(EQUIV_DIR)/in $(EQUIV_REMOVED_PORTS)
 	$(call equiv_job,rtl)
 	$(call equiv_job,copies)

@@ -59,7 +59,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # its estimate of the tree.
 set_clock_latency 0 [get_clocks clk]
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # RESULTS
 write_netlist $out/$::env(SYNTH_TOP).v
