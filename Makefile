@@ -31,19 +31,21 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff_early -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: model bench final flow_check flow_gate early equiv reports reset_x reset_random scan_shift
+ci: model bench final frozen_start flow_check flow_gate early equiv reports reset_x reset_random scan_shift
 
 # FULL SIGN-OFF
 # The whole run needs about 36 GB, so nothing else runs beside it.
-signoff: final equiv reports reset_x reset_random scan_shift
+signoff: final frozen_start equiv reports reset_x reset_random scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) ir_bound
 
 # RELEASE
 # The same run with the release bars: nothing may be open, the faults marked for a release are
 # planted too, and mutants are judged by the design's own bench alone. It starts from a clean
 # checkout with build/ empty, and cannot record.
-release: final equiv reports reset_x reset_random scan_shift
+release: final frozen_start equiv reports reset_x reset_random scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
+	$(MAKE) ir_bound
 
 # HAND-OFF VIEWS
 # Every view comes from the signed-off database in build/flow/final, with the two routed-database

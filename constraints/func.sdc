@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 625 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

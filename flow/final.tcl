@@ -12,9 +12,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # VIEWS
-# Written ahead of extraction, which drops the router's patches. These are the base layers that
-# the metal-only change starts from.
-set views $build/base
+# Written ahead of extraction, which drops the router's patches.
+set views $build/final
 write_db $views/$top.odb
 write_def $views/$top.def
 write_verilog $views/$top.v

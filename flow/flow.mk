@@ -17,20 +17,17 @@ FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/report_
 
 export FLOW_BUILD FLOW_DIR FLOW_SDC FLOW_TOP
 
-.PHONY: synth floorplan place cts route base final flow_check flow_gate picture FORCE
+.PHONY: synth floorplan place cts route final flow_check flow_gate picture FORCE
 FORCE:
 
-# The layout's base layers are release 1.2's, built from its RTL, and release 1.3's change is
-# carried on them in metal alone (flow/metal_eco.mk). final is the released layout.
-synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v $(ECO_SYNTH)/$(FLOW_TOP).v
+synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/2_3_scan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
-base: $(FLOW_BUILD)/base/$(FLOW_TOP).gds
 final: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 
-$(FLOW_BUILD) $(FLOW_BUILD)/synth $(FLOW_BUILD)/base $(FLOW_BUILD)/final:
+$(FLOW_BUILD) $(FLOW_BUILD)/synth $(FLOW_BUILD)/final:
 	mkdir -p $@
 
 # STAMPS
@@ -41,39 +38,10 @@ $(FLOW_BUILD)/$(1).sum: $(2) FORCE | $(FLOW_BUILD)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# BASE RTL
-# Release 1.2's RTL is this checkout's with the change of eco/reconfigured taken out again. It
-# must match the release's sums before anything is built from it.
-BASE_ECO := $(FLOW_ROOT)/eco/reconfigured
-BASE_RTL_DIR := $(FLOW_BUILD)/base_rtl
-BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(notdir $(FLOW_RTL)))
-
-$(eval $(call stamp,base_rtl,$(FLOW_RTL) $(BASE_ECO)/rtl.patch $(BASE_ECO)/base_rtl.sha256))
-$(BASE_RTL) &: $(FLOW_BUILD)/base_rtl.sum
-	rm -rf $(BASE_RTL_DIR).new
-	mkdir -p $(BASE_RTL_DIR).new/rtl $(BASE_RTL_DIR)
-	cp $(FLOW_RTL) $(BASE_RTL_DIR).new/rtl/
-	cd $(BASE_RTL_DIR).new && patch -R -s -p1 --no-backup-if-mismatch < $(BASE_ECO)/rtl.patch
-	cd $(BASE_RTL_DIR).new && sha256sum --check --quiet --strict $(BASE_ECO)/base_rtl.sha256 \
-	  || { echo "base: the RTL with the change taken out is not release 1.2's"; exit 1; }
-	for file in $(BASE_RTL_DIR).new/rtl/*.sv; do \
-	  cmp -s $$file $(BASE_RTL_DIR)/$$(basename $$file) || cp $$file $(BASE_RTL_DIR)/; \
-	done
-	rm -rf $(BASE_RTL_DIR).new
-	touch $(BASE_RTL)
-
 # SYNTHESIS
-# synth/ holds the base's netlist, eco_synth/ this checkout's RTL for the metal-only change.
-ECO_SYNTH := $(FLOW_BUILD)/eco_synth
-
-$(eval $(call stamp,synth,$(BASE_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk))
+$(eval $(call stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk))
 $(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth.sum | $(FLOW_BUILD)/synth
-	$(call synth_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(BASE_RTL),$(FLOW_SDC))
-
-$(eval $(call stamp,eco_synth,$(FLOW_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk))
-$(ECO_SYNTH)/$(FLOW_TOP).v: $(FLOW_BUILD)/eco_synth.sum
-	mkdir -p $(ECO_SYNTH)
-	$(call synth_run,$(ECO_SYNTH),$(FLOW_TOP),$(FLOW_RTL),$(FLOW_SDC))
+	$(call synth_run,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_RTL),$(FLOW_SDC))
 
 # MACRO VIEWS
 # The kit's fakeregfile_128x64 abstract runs its M4 supply bars to 24 nm from the signal pins,
@@ -104,8 +72,20 @@ $(eval $(call layout,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUIL
 $(eval $(call layout,fill,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/6_1_fill.odb))
 $(eval $(call layout,recover,$(FLOW_BUILD)/6_1_fill.odb,$(FLOW_BUILD)/6_2_recover.odb))
 $(eval $(call layout,eco,$(FLOW_BUILD)/6_2_recover.odb,$(FLOW_BUILD)/6_3_eco.odb))
-$(eval $(call layout,final,$(FLOW_BUILD)/6_3_eco.odb,$(FLOW_BUILD)/base/$(FLOW_TOP).gds))
-$(FLOW_BUILD)/base/$(FLOW_TOP).gds: | $(FLOW_BUILD)/base
+$(eval $(call layout,final,$(FLOW_BUILD)/6_3_eco.odb,$(FLOW_BUILD)/final/$(FLOW_TOP).gds))
+$(FLOW_BUILD)/final/$(FLOW_TOP).gds: | $(FLOW_BUILD)/final
+
+# FROZEN OUTLINE AND PINS
+# Sign-off's [frozen] start: the die, core and pins of the final layout as flow/outline_pins.py
+# writes them. The sum is that of the same extract of release 1.3's DEF, so the start is 1.3's.
+FROZEN_START := $(FLOW_BUILD)/frozen/outline_pins.def
+
+.PHONY: frozen_start
+frozen_start: $(call kept,$(FLOW_BUILD)/final/$(FLOW_TOP).gds)
+	mkdir -p $(dir $(FROZEN_START))
+	python3 $(FLOW_DIR)/outline_pins.py $(FLOW_BUILD)/final/$(FLOW_TOP).def $(FROZEN_START)
+	@cd $(FLOW_ROOT) && sha256sum --check --strict --quiet signoff/outline_pins_1.3.sha256 \
+	  || { echo "frozen: the outline or pins are not release 1.3's"; exit 1; }
 
 # CHECK
 # KEEP_BUILD=1 checks the database as it is, without bringing it up to date first. A copy of the

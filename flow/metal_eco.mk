@@ -2,10 +2,8 @@
 # Maps a changed netlist onto the free spares of a routed layout and routes only the nets that
 # change, on ECO_LAYERS. ECO_NETLIST is the changed RTL synthesized, and ECO_REGISTERS lists the
 # registers whose next state the change alters or adds. The base layout stays as it is.
-ECO_BASE ?= $(FLOW_BUILD)/base
+ECO_BASE ?= $(FLOW_BUILD)/final
 ECO_DIR ?= $(FLOW_BUILD)/eco
-ECO_NETLIST ?= $(ECO_SYNTH)/$(FLOW_TOP).v
-ECO_REGISTERS ?= $(BASE_ECO)/registers.txt
 ECO_LAYERS ?= M2-M4
 ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,$(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	fakeregfile_64x64.lef fakeregfile_32x46.lef fakeram_256x64.lef) $(FLOW_BUILD)/views/fakeregfile_128x64.lef
@@ -42,32 +40,7 @@ define metal_eco_steps
 	@grep -E '^(metal_eco|worst slack|tns)' $(ECO_DIR)/*.log
 endef
 
-# BASE CHECK
-# The base must be release 1.2's layout, byte for byte in its GDS and DEF. The check runs
-# silent, so that only a difference prints its message (planted fault base_sum_wrong).
-BASE_VIEWS := $(addprefix $(FLOW_BUILD)/base/$(FLOW_TOP).,odb def v spef)
-base_sums = cd $(FLOW_ROOT) && sha256sum --check --strict $(BASE_ECO)/base.sha256 \
-	|| { echo "base: the layout is not release 1.2's"; exit 1; }
-
-$(BASE_VIEWS): $(FLOW_BUILD)/base/$(FLOW_TOP).gds ;
-
-.PHONY: base_check metal_eco
-base_check: $(call kept,$(FLOW_BUILD)/base/$(FLOW_TOP).gds)
-	@$(base_sums)
-
-# RELEASE LAYOUT
-# The base with the change of eco/reconfigured, carried by the stage above.
-ECO_STAGE := $(wildcard $(FLOW_DIR)/metal_eco*.py $(FLOW_DIR)/metal_eco*.tcl) $(FLOW_DIR)/report_spares.tcl \
-	$(TOOLS_DIR)/eco_map.tcl $(FLOW_COMMON)
-
-$(eval $(call stamp,metal_eco,$(FLOW_BUILD)/base/$(FLOW_TOP).gds $(BASE_VIEWS) $(ECO_SYNTH)/$(FLOW_TOP).v \
-	$(BASE_ECO)/registers.txt $(ECO_STAGE)))
-$(FLOW_BUILD)/final/$(FLOW_TOP).gds: $(FLOW_BUILD)/metal_eco.sum $(FLOW_BUILD)/views/fakeregfile_128x64.lef \
-		| $(FLOW_BUILD)/final
-	@$(base_sums)
-	$(metal_eco_steps)
-	cp $(addprefix $(ECO_DIR)/final/$(FLOW_TOP).,odb def v spef) $(FLOW_BUILD)/final/
-	cp $(ECO_DIR)/final/$(FLOW_TOP).gds $@
+.PHONY: metal_eco
 
 # A change of one's own on any routed layout: set ECO_BASE, ECO_NETLIST, ECO_REGISTERS and ECO_DIR.
 metal_eco: $(FLOW_BUILD)/views/fakeregfile_128x64.lef

@@ -76,8 +76,9 @@ proc arrivals {corner pins} {
 
 # PORT REGISTERS
 # Registers that capture from an input port or launch to an output port, at each end of the
-# strip. Scan ports are left out, since scan_en holds them in functional mode.
-set port_window 30.0
+# strip. Scan ports are left out, since scan_en holds them in functional mode. The slow corner's
+# window is release 2.0's bar, the fast corner's sign-off's.
+set port_window {slow 10.0 fast 30.0}
 set port_registers {}
 set ends {
     west {{re_tdata[*] re_tuser[*] re_tlast re_tvalid rst_n} {re_tready}}
@@ -118,7 +119,8 @@ foreach corner {slow fast} {
 }
 
 lappend lines ""
-lappend lines "Port registers against the mean register arrival, limit $port_window ps"
+lappend lines [format "Port registers against the mean register arrival, limits %.1f ps at slow and %.1f ps at fast" \
+    [dict get $port_window slow] [dict get $port_window fast]]
 lappend lines [format "%-6s  %-4s  %9s  %11s  %9s  %s" corner end registers "earliest ps" "latest ps" "furthest register"]
 foreach corner {slow fast} {
     if {![dict exists $register_mean $corner]} continue
@@ -130,7 +132,7 @@ foreach corner {slow fast} {
             if {![dict exists $arrival $corner $pin_name]} continue
             set offset [expr {[dict get $arrival $corner $pin_name] - $mean}]
             lappend offsets [list $name $offset]
-            if {abs($offset) > $port_window} {
+            if {abs($offset) > [dict get $port_window $corner]} {
                 lappend failures [format "%s %s: %s is %+.1f ps from the mean arrival" $corner $end $name $offset]
             }
         }

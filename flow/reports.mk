@@ -10,9 +10,9 @@ REPORT_SDC := $(FLOW_ROOT)/constraints/func.sdc
 REPORT_MODEL := $(FLOW_ROOT)/model/prs_model.py
 export REPORT_DIR REPORT_DB REPORT_SDC REPORT_MODEL
 
-.PHONY: reports latency_report fanout_report clock_report vt_report spares_report
+.PHONY: reports latency_report fanout_report clock_report vt_report spares_report input_hold_report
 
-reports: latency_report fanout_report clock_report vt_report spares_report
+reports: latency_report fanout_report clock_report vt_report spares_report input_hold_report
 
 $(REPORT_DIR):
 	mkdir -p $@
@@ -31,6 +31,9 @@ clock_report: | $(REPORT_DIR)
 
 spares_report: | $(REPORT_DIR)
 	$(call report_run,spares)
+
+input_hold_report: | $(REPORT_DIR)
+	$(call report_run,input_hold)
 
 # SLVT share, then the floorplan check on the final database for the outline and utilization.
 vt_report: | $(REPORT_DIR)
@@ -57,3 +60,12 @@ power_estimate: power_activity | $(REPORT_DIR)
 	done
 	cat $(POWER_REPORT_DIR)/TT/summary.txt
 	grep cell_leakage_mw $(POWER_REPORT_DIR)/SS/summary.txt | sed 's/^/SS /'
+
+# DROP AT 625 PS
+# Bound on the static drop with the limits' fixed macro figures scaled to the clock, from a
+# sign-off run's drop and instance power (flow/ir_bound.py). IR_DIR is that run's folder.
+IR_DIR ?= build/signoff/centaury_prs
+
+.PHONY: ir_bound
+ir_bound:
+	$(PYTHON) $(FLOW_DIR)/ir_bound.py $(IR_DIR) signoff/centaury_prs.limits.toml

@@ -101,7 +101,7 @@ close $channel
 regexp {min_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)} $text -> insertion(min)
 regexp {max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)} $text -> insertion(max)
 
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 625 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 set_propagated_clock [get_clocks clk]

@@ -2,19 +2,18 @@ include = "signoff/centaury_prs.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/eco_synth/centaury_prs.v"
+synth = "build/flow/synth/centaury_prs.v"
 def = "build/flow/final/centaury_prs.def"
 gds = "build/flow/final/centaury_prs.gds"
 
-# RELEASE 1.3
-# The reconfigured flag, carried onto the spares of release 1.2's layout in metal alone. The
-# change may use M1 to M4 and the vias V1 to V3; every cell, the clock tree and every layer above
-# stay as released.
+# RELEASE 2.0
+# The 1.6 GHz grade, laid out anew in release 1.3's outline with its pins in the same places and
+# order, so that it takes 1.3's place in the modem's floorplan. The start holds 1.3's die, core
+# and pins, extracted by flow/outline_pins.py and checked against the sum of 1.3's extract.
 [frozen]
-start = "build/flow/base/centaury_prs.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "a metal-only change on the spares of release 1.2, whose base layers are fixed"
+start = "build/flow/frozen/outline_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 replaces release 1.3 in place, in the same outline and with the same pins"
 
 # MODES
 [[mode]]
@@ -45,21 +44,25 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
-# RELEASE 1.1 TARGETS
-# Standard-cell power on the workload 15% below release 1.0's 44.71 mW, with no timing figure
-# of 1.0 worse: setup +14.0 ps at SS and hold +6.5 ps at FF, in both modes.
+# RELEASE 2.0 TARGETS
+# The clock at 625 ps, setup +10 ps at SS and hold +6.5 ps at FF in both modes, and standard-cell
+# power on the workload at the energy per cycle of the 1.1 goal (38.0 mW at 709 ps).
 [[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 38.0
+figure = "period_ns"
+max = 0.625
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.014
+min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0065
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 43.1
 
 # SUPPLY
 # The modem's M8 lines cross the M7 straps at the heights that the integration notes give, each
@@ -607,12 +610,17 @@ needs = ["build/flow/final/centaury_prs.v", "build/flow/final/centaury_prs.def"]
 release = true
 
 [[fault]]
-name = "base_sum_wrong"
-patch = "tests/cases/base_sum_wrong.patch"
-command = "make base_check KEEP_BUILD=1"
-says = "not release 1.2's"
-needs = ["build/flow/base/centaury_prs.gds", "build/flow/base/centaury_prs.def"]
+name = "frozen_pin_moved"
+build = "python3 tests/cases/move_pin.py build/flow/final/centaury_prs.def"
+command = "make frozen_start KEEP_BUILD=1"
+says = "not release 1.3's"
+needs = ["build/flow/final/centaury_prs.def"]
 release = true
+
+[[fault]]
+name = "ir_bound_over"
+command = "make ir_bound IR_DIR=tests/cases/ir_over"
+says = "IR_BOUND FAIL"
 
 [[fault]]
 name = "floorplan_pin_on_north"
