@@ -59,6 +59,29 @@ reset_random: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/clock_gate_chec
 	  [ $$status -eq 0 ] && grep -q '^RESET_X PASS' $(RESET_RANDOM_DIR)/seed_$$seed.log || failed=1; \
 	done; [ -z "$$failed" ]
 
+# ONE BENCH RUN
+# The testbench's run of BENCH_CASE in four states, for a planted fault. BENCH_PATCH=FILE runs it
+# on a copy of rtl/ with that patch applied (patch -p1 from the root). The first errors are
+# shown, since the bench still ends in BENCH PASS after a design assertion has failed.
+BENCH_CASE_DIR := $(SIM_BUILD)/bench_case
+BENCH_CASE ?= workload
+BENCH_READY ?= high
+BENCH_SEED ?= 1
+BENCH_PATCH ?=
+BENCH_CASE_RTL = $(if $(BENCH_PATCH),$(addprefix $(BENCH_CASE_DIR)/rtl/,$(notdir $(FLOW_RTL))),$(FLOW_RTL))
+
+.PHONY: bench_case
+bench_case: $(FLOW_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/axis_checker.sv tb/centaury_prs_tb.sv $(BENCH_PATCH)
+	rm -rf $(BENCH_CASE_DIR) && mkdir -p $(BENCH_CASE_DIR)
+	$(if $(BENCH_PATCH),mkdir -p $(BENCH_CASE_DIR)/rtl && cp $(FLOW_RTL) $(BENCH_CASE_DIR)/rtl/ && \
+	  patch -s -d $(BENCH_CASE_DIR) -p1 < $(BENCH_PATCH))
+	printf '%s\n' $(BENCH_CASE_RTL) $(SIM_MACROS) $(RESET_X_CLOCK_GATE) tb/axis_checker.sv tb/centaury_prs_tb.sv \
+	  > $(BENCH_CASE_DIR)/files.f
+	$(sim_run) -f $(BENCH_CASE_DIR)/files.f --top centaury_prs_tb \
+	  +case=$(BENCH_CASE) +ready=$(BENCH_READY) +seed=$(BENCH_SEED) > $(BENCH_CASE_DIR)/sim.log 2>&1; \
+	  status=$$?; grep -m 4 '^ERROR' $(BENCH_CASE_DIR)/sim.log; grep '^BENCH ' $(BENCH_CASE_DIR)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_CASE_DIR)/sim.log
+
 # SCAN SHIFT
 # The kit has Verilog models of its RVT cells only. LVT and SLVT cells have the same function,
 # so their models are copies under the other names.
