@@ -119,7 +119,7 @@ Second review
      - A readout stalls the stream until every earlier profile is accumulated and
        the window is read. A start with ``clear`` only marks the window; the next
        profile of the TRP overwrites it.
-     - bench ``order``
+     - bench ``order``; readout lead assertion in the accumulator
    * - S3
      - A context packet after a slot's last RE changed the shift and window of that
        slot while it was still being drained, and the settings of a waiting readout.

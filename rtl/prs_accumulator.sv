@@ -323,4 +323,19 @@ module prs_accumulator (
   assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     read_request |-> !(update_valid | address_update | fetch_update | add_update));
 
+  // READOUT AFTER THE LAST UPDATE
+  // Within the 36-cycle limit a profile's last write lands 547 cycles after the drain's last
+  // read address, and the sequencer's readout wait brings the first read request here four
+  // cycles after that. An update is written four cycles after it arrives, so the last update
+  // of a window leads every request that reads it by eight cycles or more, and seven means a
+  // path one stage over the limit. The free clock counts the cycles, because the gated clock
+  // stops between the two.
+  localparam int READOUT_LEAD = 8;
+
+  for (genvar age = 1; age < READOUT_LEAD; age++) begin : g_readout_lead
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      read_request |-> !($past(update_valid, age) && $past(update_trp, age) == read_trp))
+      else $error("readout of TRP %0d %0d cycles after an update of its window", read_trp, age);
+  end
+
 endmodule

@@ -623,6 +623,13 @@ command = "make ir_bound IR_DIR=tests/cases/ir_over"
 says = "IR_BOUND FAIL"
 
 [[fault]]
+name = "latency_over_reserve"
+patch = "tests/cases/latency_over_reserve.patch"
+command = "make bench_case BENCH_CASE=workload"
+says = "cycles after an update of its window"
+release = true
+
+[[fault]]
 name = "floorplan_pin_on_north"
 build = "make apply_case CASE=tests/cases/pin_on_north.tcl CASE_DB=build/flow/3_place.odb"
 command = "make flow_check KEEP_BUILD=1"
