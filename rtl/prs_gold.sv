@@ -238,11 +238,16 @@ module prs_gold
   end
 
   // JUMPED STATE OF THE NEXT SYMBOL
+  // The power of x2 is selected a cycle ahead of the jump. The selection comes late from the
+  // sequencer, and c_init settles only four cycles after an event, so the jump never sees a
+  // stale power.
+  logic [30:0] x2_selected;
   logic [30:0] x1_next;
   logic [30:0] x2_next;
 
   always_ff @(posedge clk) begin
-    x2_next <= jump(target_in_slot ? x2_power_slot : x2_power, extend(c_init));
+    x2_selected <= target_in_slot ? x2_power_slot : x2_power;
+    x2_next <= jump(x2_selected, extend(c_init));
     x1_next <= target_in_slot ? x1_slot : x1_live;
   end
 
