@@ -3,7 +3,7 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime HALF_PERIOD = 0.3545;
+  localparam realtime HALF_PERIOD = 0.3125;
   localparam int RESET_EDGES_MIN = 6;
   localparam int READY_RISE = 131;               // edges after the first edge that samples rst_n high
   localparam int READY_RISE_MAX = 140;

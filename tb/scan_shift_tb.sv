@@ -54,7 +54,7 @@ module scan_shift_tb;
   // The flow's constraints time paths from scan_en over two functional periods, so every
   // change must come at least that long before the next rising edge. +scan_en_lead=NS moves
   // the bench's changes to NS before the edge, for a bad input.
-  localparam realtime SCAN_EN_SETUP = 2 * 0.709;
+  localparam realtime SCAN_EN_SETUP = 2 * 0.625;
   realtime scan_en_lead = HALF_PERIOD;
   realtime scan_en_changed;
   bit scan_en_waiting = 1'b0;
