@@ -109,7 +109,7 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_DEF) $(SIM_MACROS) $(SIM_CELLS) tb/scan_chain
 POWER_STAGE ?= final
 POWER_NETLIST = $(if $(filter cts,$(POWER_STAGE)),$(FLOW_BUILD)/4_cts.v,$(FLOW_BUILD)/final/$(FLOW_TOP).v)
 POWER_ACTIVITY_DIR := $(SIM_BUILD)/power_$(POWER_STAGE)
-POWER_WORKLOAD := +case=workload +ready=high
+POWER_WORKLOAD := +case=workload +ready=high +period_ns=0.625
 
 .PHONY: power_activity
 power_activity: $(SIM_MACROS) $(SIM_CELLS) tb/power_tb.sv
