@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 625 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # The functional budgets below are tighter than the shift budgets (40% of 10 ns), so one clock
-# at 709 ps covers both modes.
+# at 625 ps covers both modes.
 
 # RE AND CONFIGURATION STREAM
 set re_inputs [get_ports {re_tdata[*] re_tuser[*] re_tlast re_tvalid}]
@@ -38,14 +38,10 @@ set_output_delay {*}$outside -max 320 [get_ports re_tready]
 set_output_delay {*}$outside -min 0 [get_ports re_tready]
 
 # RESULT STREAM
-# The flow asks 20 ps more of the result stream than its budgets, outputs and ready alike. Their
-# slack counts from the register nearest the mean clock arrival, and the register that sign-off
-# or the views pick shares less of the egress registers' tree, which took up to 15 ps of
-# reconvergence credit.
 set res_outputs [get_ports {res_tdata[*] res_tlast res_tvalid}]
-set_output_delay {*}$outside -max 410 $res_outputs
+set_output_delay {*}$outside -max 390 $res_outputs
 set_output_delay {*}$outside -min 0 $res_outputs
-set_input_delay {*}$outside -max 375 [get_ports res_tready]
+set_input_delay {*}$outside -max 355 [get_ports res_tready]
 set_input_delay {*}$outside -min 0 [get_ports res_tready]
 
 # RESET AND SCAN
@@ -57,7 +53,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en is held in functional mode and must change at least two functional periods before
 # the next rising edge (interface notes, scan), which the scan shift simulation asserts at every
-# change. Its tree then gets two cycles and takes no repairs meant for real 709 ps paths. Hold
+# change. Its tree then gets two cycles and takes no repairs meant for real 625 ps paths. Hold
 # stays at the same edge.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]

@@ -31,31 +31,6 @@ puts "Clock: [llength $macro_clocks] macros held out of the tree"
 # CLOCK TREE
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
 
-proc leaf_nets {net} {
-    set leaves {}
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV)} $master]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend leaves {*}[leaf_nets [$out getNet]]
-                }
-            }
-        } elseif {[string match SDF* $master]} {
-            incr flops
-        }
-    }
-    if {$flops} { lappend leaves $net }
-    return $leaves
-}
-
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 foreach entry $macro_clocks {
     lassign $entry inst root_name pins
     set root [$block findNet $root_name]
@@ -101,7 +76,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
-repair_setup
+repair_setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/limit_slvt.tcl
 
 # Copies join their source's leaf of the tree.

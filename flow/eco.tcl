@@ -15,11 +15,250 @@ remove_fillers
 set block [ord::get_db_block]
 foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
 global_route -start_incremental
+
+# PORT REGISTERS ON THE TREE
+# Port budgets count from the mean register arrival, so a port register clocked away from it
+# gives up that much of its budget. The tree builder leaves whole leaves at the ends of the strip
+# early or late, and only the routed tree shows it. The port registers are aimed port_target ps
+# before the mean at the slow corner: that leaves the outputs' setup and the inputs' hold a few
+# ps that their budgets at 625 ps lack, and keeps them well inside the 10 ps of the clock report.
+# Each leaf of the free tree that holds port registers more than port_offset ps from the aim
+# first gets the buffer size and flavour that brings them nearest to it. A port register still
+# outside then moves to the nearest leaf within leaf_offset ps of the aim, at most leaf_room to a
+# leaf. Resized leaf buffers and the leaves that lose or gain a register are routed again.
+# Registers behind a clock gate stay where they are.
+set port_target -5.0
+set port_offset 3.0
+set leaf_offset 2.0
+set leaf_reach 30000
+set leaf_room 4
+set leaf_buffers [concat {*}[lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+    lmap vt {L R SL} { string cat BUFx${size}_ASAP7_75t_$vt }
+}]]
+
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc clock_pin {inst} {
+    get_pins [string map {\\ {}} [$inst getName]]/CLK
+}
+
+proc worst_offset {insts} {
+    set worst 0.0
+    foreach inst $insts {
+        set offset [expr {[clock_arrival [clock_pin $inst]] - $::mean - $::port_target}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
+}
+
+set by_name {}
+foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate] || [[[dict get $by_name [get_full_name $cell]] getMaster] isBlock]} continue
+    set total [expr {$total + [clock_arrival $pin]}]
+    incr count
+}
+set mean [expr {$total / $count}]
+
+set leaf_driver {}
+foreach leaf [leaf_nets [$block findNet clk]] {
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { dict set leaf_driver [$leaf getName] [$iterm getInst] }
+    }
+}
+
+set port_pins [concat \
+    [get_fanout -from [get_ports {re_tdata[*] re_tuser[*] re_tlast re_tvalid rst_n res_tready}] -endpoints_only] \
+    [get_fanin -to [get_ports {re_tready res_tdata[*] res_tlast res_tvalid}] -startpoints_only]]
+set port_leaves {}
+foreach name [lsort -unique [lmap pin $port_pins { file dirname [get_full_name $pin] }]] {
+    if {![dict exists $by_name $name]} continue
+    set inst [dict get $by_name $name]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || ![dict exists $leaf_driver [$leaf getName]]} continue
+    dict lappend port_leaves [$leaf getName] $inst
+}
+
+set rerouted {}
+set resized 0
+dict for {leaf_name insts} $port_leaves {
+    set before [worst_offset $insts]
+    if {abs($before) <= $port_offset} continue
+    set driver [dict get $leaf_driver $leaf_name]
+    set driver_name [string map {\\ {}} [$driver getName]]
+    set original [[$driver getMaster] getName]
+    set best $original
+    set best_offset $before
+    foreach master $leaf_buffers {
+        if {[get_lib_cells -quiet */$master] eq ""} continue
+        replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$master] 0]
+        set offset [worst_offset $insts]
+        if {abs($offset) < abs($best_offset)} {
+            set best $master
+            set best_offset $offset
+        }
+    }
+    replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$best] 0]
+    if {$best eq $original} continue
+    $driver setPlacementStatus PLACED
+    incr resized
+    if {[regsub {_ASAP7_75t_\w+$} $best {}] ne [regsub {_ASAP7_75t_\w+$} $original {}]} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { dict set rerouted [[$iterm getNet] getName] 1 }
+        }
+    }
+    puts [format "Clock: leaf %s of %d port registers, %s to %s, %+.1f to %+.1f ps" $leaf_name [llength $insts] \
+        $original $best $before $best_offset]
+}
+
+# OUTPUT REGISTERS
+# A register that launches to an output port then gets the size and flavour that give it the
+# best score below, if it is short of the repairs' margins.
+set output_registers [lsort -unique [lmap pin [get_fanin -to [get_ports {re_tready res_tdata[*] res_tlast res_tvalid}] \
+    -startpoints_only] { file dirname [get_full_name $pin] }]]
+set register_kinds [concat {*}[lmap size {1 2 3 4} { lmap vt {L R SL} { string cat SDFHx${size}_ASAP7_75t_$vt } }]]
+
+# The score is the smaller of the launch paths' setup slack and the capture's hold slack, each
+# less its repair margin, since res_tready's hold ends at the same registers.
+proc register_score {name} {
+    set score inf
+    set launch [lindex [find_timing_paths -from [get_cells $name] -path_delay max -corner slow] 0]
+    if {$launch ne ""} { set score [expr {[get_property $launch slack] - $::eco_setup_margin}] }
+    set capture [lindex [find_timing_paths -to [get_pins $name/D] -path_delay min -corner fast] 0]
+    if {$capture ne ""} { set score [expr {min($score, [get_property $capture slack] - $::eco_hold_margin)}] }
+    return $score
+}
+
+set sized 0
+foreach name $output_registers {
+    if {![dict exists $by_name $name]} continue
+    set inst [dict get $by_name $name]
+    set original [[$inst getMaster] getName]
+    if {![string match SDFH* $original]} continue
+    set best $original
+    set best_score [register_score $name]
+    if {$best_score >= 0} continue
+    foreach master $register_kinds {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        set score [register_score $name]
+        if {$score > $best_score} {
+            set best $master
+            set best_score $score
+        }
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+    if {$best eq $original} continue
+    $inst setPlacementStatus PLACED
+    incr sized
+}
+puts "Clock: $sized output registers resized"
+
+set leaves {}
+dict for {leaf_name driver} $leaf_driver {
+    set sink ""
+    foreach iterm [[$block findNet $leaf_name] getITerms] {
+        if {![$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { set sink [$iterm getInst]; break }
+    }
+    if {$sink eq ""} continue
+    dict set leaves $leaf_name [list [expr {[clock_arrival [clock_pin $sink]] - $mean - $port_target}] {*}[centre [$driver getBBox]]]
+}
+
+set moved 0
+set added {}
+dict for {leaf_name insts} $port_leaves {
+    foreach inst $insts {
+        set offset [expr {[clock_arrival [clock_pin $inst]] - $mean - $port_target}]
+        if {abs($offset) <= $port_offset} continue
+        set name [string map {\\ {}} [$inst getName]]
+        lassign [centre [$inst getBBox]] x y
+        set best ""
+        set best_distance $leaf_reach
+        dict for {candidate figures} $leaves {
+            lassign $figures candidate_offset dx dy
+            if {abs($candidate_offset) > $leaf_offset} continue
+            if {[dict exists $added $candidate] && [dict get $added $candidate] >= $leaf_room} continue
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts [format "Clock: %s at %+.1f ps has no leaf near the mean within reach" $name $offset]
+            continue
+        }
+        set clock_iterm [$inst findITerm CLK]
+        $clock_iterm disconnect
+        $clock_iterm connect [$block findNet $best]
+        dict incr added $best
+        dict set rerouted $leaf_name 1
+        dict set rerouted $best 1
+        incr moved
+        puts [format "Clock: %s moved from %s (%+.1f ps) to %s (%+.1f ps), %.1f um" $name $leaf_name $offset \
+            $best [lindex [dict get $leaves $best] 0] [expr {$best_distance / 1000.0}]]
+    }
+}
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts [format "Clock: mean register arrival %.1f ps at the slow corner, %d leaf buffers changed, %d port registers moved" \
+    $mean $resized $moved]
+
+# SETUP REPAIR
 repair_setup -setup_margin $eco_setup_margin
 source $::env(FLOW_DIR)/limit_slvt.tcl
+
+# HOLD REPAIR
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
+
+# HOLD OF THE RE INPUTS AT THE PINS
+# The modem must hold each RE input after the edge at the clk pin for the late capture clock
+# and the hold time, less the input's shortest path (flow/report_input_hold.tcl). An input that
+# needs more than input_hold_target ps gets delay cells ahead of the register that sets its
+# need, while its setup slack is over input_setup_floor ps, which leaves about 10 ps after the
+# cell's 20 ps at SS. This comes after both repairs: setup repair would take the cells out
+# again, and hold repair adds cells of its own on these paths.
+set input_hold_target 144.0
+set input_setup_floor 30.0
+set input_delay_cell BUFx2_ASAP7_75t_R
+set re_ports [get_ports {re_tdata[*] re_tuser[*] re_tlast re_tvalid}]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set_input_delay 0 -min -clock clk $re_ports
+
+proc input_path {port kind corner} {
+    lindex [find_timing_paths -from $port -path_delay $kind -corner $corner] 0
+}
+
+set padded 0
+foreach port $re_ports {
+    for {set step 0} {$step < 4} {incr step} {
+        set hold_path [input_path $port min fast]
+        if {-[get_property $hold_path slack] <= $input_hold_target} break
+        if {[get_property [input_path $port max slow] slack] < $input_setup_floor} break
+        set pin [get_property $hold_path endpoint]
+        set register [dict get $by_name [file dirname [get_full_name $pin]]]
+        lassign [centre [$register getBBox]] x y
+        insert_buffer -buffer_cell $input_delay_cell -load_pins $pin -buffer_name input_hold -net_name input_hold \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        incr padded
+    }
+}
+read_sdc $sdc
+puts "Input hold: $padded delay cells ahead of RE input registers"
+
 detailed_placement
 foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 global_route -end_incremental

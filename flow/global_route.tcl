@@ -18,7 +18,7 @@ global_route -congestion_report_file $build/global_route_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_setup
+repair_setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/limit_slvt.tcl
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

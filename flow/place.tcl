@@ -26,7 +26,7 @@ repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_setup
+repair_setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/limit_slvt.tcl
 
 # Repairs copy gates, which can bring a register over the limit again.

@@ -83,6 +83,9 @@ set hold_margin 5
 # The ECO round's setup repair keeps 20 ps in hand in the functional mode. The flow's
 # extraction read 0.8 ps under sign-off's on the worst path, which reached only +14.0 ps.
 set eco_setup_margin 20
+# The ECO round's hold repair keeps 8 ps in hand at FF, over the 6.5 ps goal, since the earlier
+# rounds' 5 ps left the first 625 ps layout at +5.4 ps.
+set eco_hold_margin 8
 
 # ROUTING
 set min_routing_layer M2
@@ -90,6 +93,10 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # SETUP REPAIR
+# Placement, the tree step and global routing keep setup_margin ps in hand. On the worst 100
+# endpoints of the first 625 ps layout, sign-off's extraction read 1.7 to 6.4 ps more slack than
+# the flow's, so a flow slack of the margin holds the +10 ps goal at sign-off.
+set setup_margin 10
 # Setup is repaired as sign-off's functional mode times it, with scan_en held low, because that
 # selects the scan flops' functional arcs, whose slews make the logic behind them up to 14 ps
 # slower than with scan_en free. Hold repair leaves scan_en free, so that shift paths are seen.
@@ -97,4 +104,31 @@ proc repair_setup {args} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup {*}$args
     unset_case_analysis [get_ports scan_en]
+}
+
+# CLOCK TREE LEAVES
+# The nets of the free tree that drive registers, below a root net.
+proc leaf_nets {net} {
+    set leaves {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend leaves {*}[leaf_nets [$out getNet]]
+                }
+            }
+        } elseif {[string match SDF* $master]} {
+            incr flops
+        }
+    }
+    if {$flops} { lappend leaves $net }
+    return $leaves
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
