@@ -41,6 +41,8 @@ vt_report: | $(REPORT_DIR)
 	CHECK_DB=$(REPORT_DB) $(call pnr_run,$(FLOW_DIR)/check_floorplan.tcl,$(REPORT_DIR)/floorplan.log)
 	{ echo; echo "Outline and utilization, flow/check_floorplan.tcl on the same database:"; \
 	  grep -E '^(ok|FAIL) +(outline|aspect|utilization) |passed' $(REPORT_DIR)/floorplan.log; } >> $(REPORT_DIR)/vt.txt
+	{ echo; echo "Placed logic cells by origin, flow/cell_origins.py on the final netlist:"; \
+	  $(PYTHON) $(FLOW_DIR)/cell_origins.py $(basename $(REPORT_DB)).v; } >> $(REPORT_DIR)/vt.txt
 	cat $(REPORT_DIR)/vt.txt
 
 # POWER ESTIMATE
