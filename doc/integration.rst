@@ -77,7 +77,7 @@ Clock, reset and scan
   clear the SRAMs. ``re_tready`` rises at the latest 140 cycles after the reset ends.
 - In functional use ``scan_en`` is held low. In scan shift at 100 MHz it is high and
   the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge. It must
-  change at least 1.418 ns before the next rising edge of ``clk``.
+  change at least 1.25 ns before the next rising edge of ``clk``.
 
 Release 1.3: the reconfigured flag
 ----------------------------------

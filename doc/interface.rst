@@ -19,7 +19,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - 1.41 GHz in functional mode, 100 MHz in scan shift
+     - 1.6 GHz (625 ps) in functional mode, 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -358,7 +358,7 @@ clock gates are open, at 10 ns. ``scan_out`` of a chain is inverted once for eve
 inverting flop on it, because the kit's scan flop has an inverted output only. The
 chain order and lengths are those of the final netlist.
 
-``scan_en`` must change at least 1.418 ns (two functional periods) before the next
+``scan_en`` must change at least 1.25 ns (two functional periods) before the next
 rising edge of ``clk``, which a change on the falling edge of the shift clock meets.
 The layout flow times paths from ``scan_en`` over two functional periods on that
 basis, and the scan shift simulation checks the rule at every change.
