@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/centaury_prs.toml
 SIGNOFF_JOBS := 4
 PYTHON := python3
 
-.PHONY: ci model cases bench early signoff release views
+.PHONY: ci model cases bench early signoff release views eco_trial
 
 # MODEL AND CASES
 model:
@@ -91,3 +91,22 @@ views_read:
 	$(PYTHON_EXE) $(FLOW_DIR)/views_gds.py $(VIEW_DIR)/$(FLOW_TOP).gds $(VIEW_DIR)/$(FLOW_TOP).lef \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(VIEW_READ_DIR)/gds.txt || { cat $(VIEW_READ_DIR)/gds.txt; exit 1; }
 	cat $(VIEW_READ_DIR)/gds.txt
+
+# TRIAL ECO
+# The change of eco/trial on the routed layout in build/flow/final, which must be built already
+# and is not rebuilt here. The patched RTL, its synthesis, the stage's run and the sign-off
+# configuration made by eco/trial/signoff.patch all stay under build/eco_trial.
+TRIAL_DIR := build/eco_trial
+TRIAL_RTL = $(patsubst $(FLOW_ROOT)/rtl/%,$(abspath $(TRIAL_DIR))/rtl/%,$(FLOW_RTL))
+
+eco_trial:
+	@test -f $(FLOW_BUILD)/final/$(FLOW_TOP).odb || { echo "eco_trial: no routed layout in build/flow/final"; exit 1; }
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)/synth
+	cp -r rtl $(TRIAL_DIR)/rtl
+	patch -s -d $(TRIAL_DIR) -p1 < eco/trial/rtl.patch
+	patch -s -d $(TRIAL_DIR) -o $(FLOW_TOP).toml $(abspath $(SIGNOFF_CONFIG) eco/trial/signoff.patch)
+	$(call synth_run,$(abspath $(TRIAL_DIR))/synth,$(FLOW_TOP),$(TRIAL_RTL),$(FLOW_SDC))
+	$(MAKE) metal_eco ECO_BASE=$(FLOW_BUILD)/final ECO_NETLIST=$(TRIAL_DIR)/synth/$(FLOW_TOP).v \
+	  ECO_REGISTERS=eco/trial/registers.txt ECO_DIR=$(TRIAL_DIR)/eco
+	$(SIGNOFF) run $(TRIAL_DIR)/$(FLOW_TOP).toml --only frozen,equiv,routing --out $(TRIAL_DIR)/signoff -j $(SIGNOFF_JOBS)

@@ -120,7 +120,9 @@ layout. Release 1.3 is such a change: ``make final`` builds release 1.2's layout
 (``build/flow/base``, checked against the 1.2 release's sums) and carries the 1.3 RTL onto
 its spares (``eco/reconfigured``). ``make metal_eco`` runs the same stage on another layout,
 with ``ECO_BASE``, ``ECO_NETLIST`` (the changed RTL synthesized), ``ECO_REGISTERS`` (the
-registers whose next state it alters or adds) and ``ECO_DIR``.
+registers whose next state it alters or adds) and ``ECO_DIR``. ``make eco_trial`` carries
+the trial change of ``eco/trial`` through it onto the routed layout in ``build/flow/final``
+and judges the result with sign-off's ``frozen``, ``equiv`` and ``routing``.
 
 - A new register takes its whole cone, and a changed register a patch. A cone stops at the
   base's registers and ports, and at the D pin of an unchanged register or the enable of a
@@ -133,12 +135,14 @@ registers whose next state it alters or adds) and ``ECO_DIR``.
   spare flop nearest its cone's placed inputs and loads, whose clock and scan stay.
 - Only connections change, on M1 to M4 and the vias V1 to V3. A changed net that lies on
   those layers alone, such as a cluster's tie net, is routed again whole. On other nets the
-  stubs to pins that leave are trimmed and new pins are joined by short taps. A tap joins the
+  stubs to pins that leave are trimmed and new pins are joined by short taps. Where a trimmed
+  branch went up to M5 and came down again, the M4 wire under the via down stays whole,
+  because the via's landing alone is under M4's minimum area. A tap joins the
   nearest wire of its net of 0.5 um or more on M2 to M4, with the shorter wires that meet it,
   so that it may leave from a stub above a driver's pin; a net's new pins more than 15 um
   apart get a tap each. The new wires are routed in a copy of the layout where every other
-  wire is fixed. They are given a rule of twice the spacing, which the router does not keep
-  (run ``eco-03``). M5 to M9 and every cell, filler and clock wire stay as released.
+  wire is fixed, at each layer's own spacing (run ``eco-04``). M5 to M9 and every cell,
+  filler and clock wire stay as released.
 - It reads every marker of its scratch routing and stops on any that is not a tap against
   its own net. That is a marker whose nets are one tapped net and its tap, lying on the
   tap's pin or wires, or a marker of the tap or its net against a net that the scratch

@@ -108,7 +108,7 @@ def prune(patched_path, changes_path, layers, out_path):
         if fields[0] in ("lose", "gain"):
             touched.add(fields[1])
     found = entries(text)
-    edits, removed_total = [], 0
+    edits, removed_total, kept_wires = [], 0, 0
 
     # A touched net that lies wholly on the layers an ECO may change, such as a cluster's tie
     # net, is routed again whole, so that the router may move it off the pins it gives up.
@@ -164,6 +164,26 @@ def prune(patched_path, changes_path, layers, out_path):
                 if neighbours <= 1 or open_side:
                     keep[index] = False
                     changed = True
+
+        # A branch that went up to a held layer and came down again leaves a via there with
+        # nothing below it, and its landing alone is under the layer's minimum area. The trimmed
+        # wire that met it stays whole, because a cut part-way along it would put a new line end
+        # beside other nets' shapes.
+        for index in range(len(statements)):
+            if not keep[index] or patch[index] or all(layer in changeable for layer, _ in geometry[index]):
+                continue
+            for layer, box in geometry[index]:
+                if layer not in changeable or any(
+                        keep[other] and connected([(layer, box)], geometry[other])
+                        for other in range(len(statements)) if other != index):
+                    continue
+                trimmed = next((other for other in range(len(statements))
+                                if not keep[other] and not patch[other] and plain_wire(statements[other])
+                                and connected([(layer, box)], geometry[other])), None)
+                if trimmed is not None:
+                    keep[trimmed] = True
+                    kept_wires += 1
+
         for index in range(len(statements)):
             if patch[index] and keep[index] and removable(index) and not any(
                     keep[other] and not patch[other] and connected(geometry[index], geometry[other])
@@ -179,11 +199,16 @@ def prune(patched_path, changes_path, layers, out_path):
         cursor = end
     pieces.append(text[cursor:])
     Path(out_path).write_text("".join(pieces))
-    print(f"metal_eco: {len(rerouted)} nets to route again whole, and {removed_total} wire statements "
-          f"trimmed or cleared")
+    print(f"metal_eco: {len(rerouted)} nets to route again whole, {removed_total} wire statements "
+          f"trimmed or cleared, and {kept_wires} wires kept under vias to held layers")
 
 
 # SPLICE
+def plain_wire(statement):
+    points, plain = elements(statement)
+    return plain and len(points) == 2
+
+
 def elements(statement):
     """Points of one statement, each as (x, y, layer), and the wire it draws if it has two points."""
     tokens = re.findall(r"\(|\)|[^\s()]+", statement)

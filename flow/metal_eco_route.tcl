@@ -183,14 +183,6 @@ foreach net [$block getNets] {
 puts "metal_eco: $held nets held, [dict size $new_nets] nets routed whole and $count taps"
 
 # ROUTING
-# The new wires are given twice the spacing from every other wire, to add less coupling to the
-# base's nets. The router writes their segments with the default rule and keeps that spacing
-# on few of them (runs/eco-03-enable-tap.rst).
-create_ndr -name eco_spacing -spacing *2
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $new_nets $name] || [string match eco_tap_* $name]} { assign_ndr -ndr eco_spacing -net $name }
-}
 set_routing_layers -signal $layers
 global_route -allow_congestion
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $eco/route_drc.rpt -verbose 0

@@ -130,8 +130,10 @@ timing split the loss on the TRP 5 path into 6 ps from the tap on the shared dec
 The splice now leaves out a tap's wire that lies on its net's wire and splits that wire where
 the tap leaves it, and a ``parasitics`` run alone then passed. Every new net was then given a
 rule of twice the layer's spacing, and the routing that followed took the TRP 5 path from +4.1
-to +8.9 ps and the flow's worst to +4.7 ps. The router does not keep that spacing (run
-``eco-03``): the gain came with the rule, not from the spacing that it names.
+to +8.9 ps and the flow's worst to +4.7 ps. The router did not keep that spacing (run
+``eco-03``): the gain came with the rule, not from the spacing that it names. The rule was
+dropped from the stage later, because the router gives it up on part of the new wire and
+no small change makes it hold (run ``eco-04``).
 
 =============================  =========  =========  =========  =========  =========
 Run                            1          2          3          4          5

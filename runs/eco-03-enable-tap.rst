@@ -73,12 +73,13 @@ Tried and dropped
 Finding: the spacing rule
 -------------------------
 
-The stage gives every new and tapped net a rule of twice the layer's spacing. The router does
-not keep it: every segment of those nets is written as TAPER (the default rule), and in this
+The stage gave every new and tapped net a rule of twice the layer's spacing. The router did
+not keep it: every segment of those nets was written as TAPER (the default rule), and in this
 layout 429 of the 529 M4 runs of 0.3 um or more of the changed nets, and 256 of 402 on M3, lie
 one pitch from another wire (1,058 um along base wires on M4). The gain that ``eco-02`` saw in
 its fifth run came with the rule but not from the spacing it names; that record and the README
-now say so.
+now say so. The rule was dropped in run ``eco-04``, which found the router giving it up on
+about a quarter of the new wire of the trial change.
 
 Finding: extraction outside the change
 --------------------------------------

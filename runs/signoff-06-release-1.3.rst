@@ -41,4 +41,5 @@ Spares used                0               11 flops, 68     11 flops, 68
 The worst setup path ends at the clock gate enable of TRP 1's first context group, +14.9 ps;
 the next ends in the transform at +15.3 ps. The surviving mutant is mutant 15, as in 1.2
 (``tb/README.rst``). The routing check notes that nets with a non-default rule were held to
-the LEF's spacing, not to the rule's, which is what run ``eco-03`` found in the layout.
+the LEF's spacing, not to the rule's, which is what run ``eco-03`` found in the layout. The
+stage no longer gives the rule (run ``eco-04``).

@@ -123,6 +123,21 @@ def test_two_taps_on_one_net():
     assert len(faults) == 1 and "off the pin and wires" in faults[0] and not own, (faults, own)
 
 
+# TRIMMING
+# The lost pin's branch climbs to M5 and comes down again. M5 and its vias stay, and the M4 wire
+# under the far via stays whole, so that its landing is not left alone under the minimum area.
+def test_jog_to_held_layer():
+    case = ROOT / "tests" / "cases" / "eco_prune"
+    with tempfile.TemporaryDirectory() as folder:
+        pruned = pathlib.Path(folder) / "pruned.def"
+        metal_eco_def.prune(case / "patched.def", case / "changes.txt", "M2-M4", pruned)
+        _, statements, _ = metal_eco_def.split_entry(metal_eco_def.entries(pruned.read_text())["n"][2])
+    assert "M4 ( 3000 2096 ) ( 6000 * )" in statements, statements
+    assert "M4 ( 3000 2096 ) VIA45" in statements and "M5 ( 3000 2000 ) ( * 2096 )" in statements, statements
+    assert not any("6000" in s for s in statements if "( 3000 2096 )" not in s), statements
+    assert len(statements) == 11, statements
+
+
 def test_unread_marker_line():
     lines = (MARKERS / "route_drc.rpt").read_text().splitlines()
     with tempfile.TemporaryDirectory() as folder:

@@ -1,10 +1,6 @@
 Trial change for the metal-only ECO
 ===================================
 
-The trial is retired with release 1.3, whose own change now goes through the stage on the
-same base. ``make eco_trial`` runs from the release 1.2 commit (``6e85e29``), where the
-patches below apply to the RTL, model and configuration that they were written against.
-
 The trial change fixes the detector's threshold factor. A factor of 0 gives a threshold of 0,
 so every bin with any power lies above it, and a readout reports ``found`` with ``first`` at
 offset 0, a first path made of noise. The fix reads a factor of 0 as 255 (15.94), the largest
@@ -26,6 +22,30 @@ File               Contents
 ``registers.txt``  the registers whose next state changes, as synthesis names them
 =================  =====================================================================
 
+The patches were written against release 1.2. ``rtl.patch`` and ``signoff.patch`` were made
+again for the 2.0 RTL and sign-off configuration with the change itself the same, and
+``model.patch`` still applies as written.
+
+Running the trial
+-----------------
+
+``make eco_trial`` carries the change onto the routed layout in ``build/flow/final``, which
+must be there already and is never rebuilt by it. Everything that it writes lies in
+``build/eco_trial``:
+
+- ``rtl/`` is a copy of ``rtl/`` with ``rtl.patch`` applied, and ``synth/`` holds its
+  synthesis by the project's own synthesis script, as ``make synth`` runs it.
+- ``eco/`` holds the metal-only stage's run on that netlist, with ``build/flow/final`` as the
+  base and the registers of ``registers.txt``.
+- ``centaury_prs.toml`` is the sign-off configuration with ``signoff.patch`` applied. Its
+  ``[frozen]`` table compares the result with ``build/flow/final/centaury_prs.def`` and holds
+  ports, pins, pin order, outline, base layers and the clock tree, with M5 to M9 and V4 to V9.
+- ``signoff/`` holds sign-off's ``frozen``, ``equiv`` and ``routing`` on the result.
+
+The model is not patched, because no simulation runs. On a shared machine the thread counts
+can be held down, as in ``make eco_trial PNR_THREADS=4 SYNTH_THREADS=4``. The run on the 2.0
+layout is ``runs/eco-04-trial-2.0.rst``, and the runs on 1.2 are ``runs/eco-01-trial.rst``.
+
 Registers
 ---------
 
@@ -36,9 +56,9 @@ Register                                      Next state before                 
 ============================================  =================================  ============================================================
 
 No register is added. The eight cones read 17 signals: ``ro_start``, the sequencer's eight
-``ro_factor`` registers and the eight ``factor`` registers themselves. Mapped whole onto the
-spare kinds, the new cones take 49 gates; the patch that the stage builds takes 16
-(``runs/eco-01-trial.rst``).
+``ro_factor`` registers and the eight ``factor`` registers themselves. On the 1.2 layout the
+new cones mapped whole took 49 gates and the patch that the stage built took 16
+(``runs/eco-01-trial.rst``). On the 2.0 layout the patch takes 32 (``runs/eco-04-trial-2.0.rst``).
 
 The case
 --------
@@ -46,7 +66,9 @@ The case
 ``tests/cases/eco_trial`` runs one NR TRP (comb 4, four symbols, 256 subcarriers) with a path
 at offset 50 and factor 0, reads the same window at factor 255 and at factor 1, and then reads
 a slot of noise alone at factor 0. ``gen_case.py`` checks that the readouts at 0 and at 255
-are equal and that factor 1 is taken as it is, and stops on the unpatched model.
+are equal and that factor 1 is taken as it is, and stops on the unpatched model. Since
+release 1.3 the update of the context before reports 1 and 2 sets their ``reconfigured``
+flag, so that flag is left out of the comparison.
 
 ======  ==============  ================================  ================================
 Report  Factor          Unpatched model                   Patched model
@@ -57,11 +79,11 @@ Report  Factor          Unpatched model                   Patched model
 3       0, noise alone  found, first 0, threshold 0       not found, threshold 1,976
 ======  ==============  ================================  ================================
 
-The bench allows 12 runs, so in a copy of the project with both patches ``+case=eco_trial``
-took the place of ``+case=order +ready=toggle`` in ``design.json``. There the unpatched RTL
-failed the new run alone, at its first report, and the patched RTL passed every run. The
-patched RTL also passed the design's own 12 runs, and the patched model rebuilt every earlier
-case byte for byte.
+The bench allows 12 runs, so on release 1.2, in a copy of the project with both patches,
+``+case=eco_trial`` took the place of ``+case=order +ready=toggle`` in ``design.json``. There
+the unpatched RTL failed the new run alone, at its first report, and the patched RTL passed
+every run. The patched RTL also passed the design's own 12 runs, and the patched model
+rebuilt every earlier case byte for byte.
 
 .. code-block:: text
 

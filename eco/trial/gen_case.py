@@ -26,13 +26,14 @@ def case_eco_trial():
     for _ in range(2):
         stream.slot(channel)
     stream.readout(6)
-    unset = stream.engine.reports[-4:]
-    report = last_report(stream)
-    expect(report["found"] and report["first"] > 0 and report["threshold"] > 0, "factor 0 finds the path only")
+    unset = last_report(stream)
+    expect(unset["found"] and unset["first"] > 0 and unset["threshold"] > 0, "factor 0 finds the path only")
 
+    # the update sets the reconfigured flag, which is the only field that may differ
     stream.update(6, factor=model.FACTOR_MAX)
     stream.readout(6)
-    expect(stream.engine.reports[-4:] == unset, "factor 0 reads as the largest factor")
+    expect(dict(last_report(stream), reconfigured=0) == dict(unset, reconfigured=0),
+           "factor 0 reads as the largest factor")
 
     stream.update(6, factor=1)
     stream.readout(6)

@@ -1,8 +1,8 @@
 diff --git a/rtl/prs_detector.sv b/rtl/prs_detector.sv
-index ec093a3..77a057d 100644
+index 33c9f9b..fa64312 100644
 --- a/rtl/prs_detector.sv
 +++ b/rtl/prs_detector.sv
-@@ -100,7 +100,9 @@ module prs_detector (
+@@ -102,7 +102,9 @@ module prs_detector (
      if (ro_start) begin
        trp <= ro_trp;
        noise_word <= ro_noise_word;

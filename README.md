@@ -150,8 +150,7 @@ reset with the clock gate check on every gate, scan shift with the `scan_en` tim
 latency, fanout, clock, Vt and floorplan reports, the flow gate with both sign-off modes, the
 base sums and the report changes against 1.2), each planted as a sign-off fault.
 
-Open: none of the release's items. The trial ECO target is retired (`eco/trial/README.rst`);
-the weaknesses below stay.
+Open: none of the release's items. The weaknesses below stay.
 
 Known weaknesses:
 
@@ -201,10 +200,12 @@ Known weaknesses:
   `res_tdata[16]/SI`, whose launch flop the setup repair swapped to SLVT (run `timing-01`).
 - The ECO round's margin repair did nothing on the 1.2 layout (the router's repair priced
   every step above its gain), so setup holds +16.8 ps without the 20 ps margin that 1.1's round kept.
-- The metal-only ECO stage's new wires couple into base nets with little slack. It gives
-  them a rule of twice the spacing, which the router does not keep: 429 of the 529 M4 runs
-  of the changed nets lie one pitch from another wire, and two spare flops' scan nets,
-  routed again whole, run beside the TRP 5 enable's wire (`runs/eco-03-enable-tap.rst`).
+- The metal-only ECO stage's new wires couple into base nets with little slack. They are
+  routed at each layer's own spacing, so most of their M3 and M4 runs lie one pitch from
+  another wire, and in 1.3 two spare flops' scan nets, routed again whole, ran beside the
+  TRP 5 enable's wire (`runs/eco-03-enable-tap.rst`). A rule of twice the spacing was
+  dropped, because the router gives it up on about a quarter of the new wire, away from
+  pins too (`runs/eco-04-trial-2.0.rst`).
   Taps in place of whole routing for such nets stopped on a pin without access. Its
   marker check counts markers at a tap's pin against held shapes as the tap's,
   because the pin is a wire cut from its net; sign-off's `routing`, `lvs` and `parasitics`
@@ -257,8 +258,9 @@ the latency and fanout reports) to `build/views/`, and `make views_read` reads t
 back once in a small top and in KLayout. `make power_estimate` runs the workload on the
 final netlist (`POWER_STAGE=cts` on the clock tree stage's) and reports the standard cells'
 power at TT and their leakage at SS. `make metal_eco ECO_BASE=... ECO_NETLIST=... ECO_REGISTERS=...
-ECO_DIR=...` maps a changed netlist onto the spares of another layout. The trial ECO of 1.2 is
-retired and runs from `6e85e29`.
+ECO_DIR=...` maps a changed netlist onto the spares of another layout, and `make eco_trial`
+carries the trial change of `eco/trial` onto the routed layout in `build/flow/final` and runs
+sign-off's `frozen`, `equiv` and `routing` on the result.
 
 The project needs the machine's synthesis, layout, simulation and equivalence tools
 (see `tools/`), OpenROAD, Verilator, Python 3 with NumPy, and the `signoff` command,
