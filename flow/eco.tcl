@@ -223,42 +223,6 @@ source $::env(FLOW_DIR)/limit_slvt.tcl
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
-
-# HOLD OF THE RE INPUTS AT THE PINS
-# The modem must hold each RE input after the edge at the clk pin for the late capture clock
-# and the hold time, less the input's shortest path (flow/report_input_hold.tcl). An input that
-# needs more than input_hold_target ps gets delay cells ahead of the register that sets its
-# need, while its setup slack is over input_setup_floor ps, which leaves about 10 ps after the
-# cell's 20 ps at SS. This comes after both repairs: setup repair would take the cells out
-# again, and hold repair adds cells of its own on these paths.
-set input_hold_target 144.0
-set input_setup_floor 30.0
-set input_delay_cell BUFx2_ASAP7_75t_R
-set re_ports [get_ports {re_tdata[*] re_tuser[*] re_tlast re_tvalid}]
-set_clock_uncertainty -hold 0 [get_clocks clk]
-set_input_delay 0 -min -clock clk $re_ports
-
-proc input_path {port kind corner} {
-    lindex [find_timing_paths -from $port -path_delay $kind -corner $corner] 0
-}
-
-set padded 0
-foreach port $re_ports {
-    for {set step 0} {$step < 4} {incr step} {
-        set hold_path [input_path $port min fast]
-        if {-[get_property $hold_path slack] <= $input_hold_target} break
-        if {[get_property [input_path $port max slow] slack] < $input_setup_floor} break
-        set pin [get_property $hold_path endpoint]
-        set register [dict get $by_name [file dirname [get_full_name $pin]]]
-        lassign [centre [$register getBBox]] x y
-        insert_buffer -buffer_cell $input_delay_cell -load_pins $pin -buffer_name input_hold -net_name input_hold \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        incr padded
-    }
-}
-read_sdc $sdc
-puts "Input hold: $padded delay cells ahead of RE input registers"
-
 detailed_placement
 foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 global_route -end_incremental

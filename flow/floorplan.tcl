@@ -147,22 +147,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# The RE stream, clock, reset and scan pins are on the west edge, the results on the east. Each
-# scan chain starts and ends in its own band of the core, so its two pins sit at that band.
-set chain_band [expr {$core_height / (2 * $scan_chains)}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    place_pin -pin_name scan_in\[$chain\] -layer $pin_layer -force_to_die_boundary \
-        -location [list 0 [expr {$core_bottom + (2 * $chain + 0.5) * $chain_band}]]
-    place_pin -pin_name scan_out\[$chain\] -layer $pin_layer -force_to_die_boundary \
-        -location [list 0 [expr {$core_bottom + (2 * $chain + 1.5) * $chain_band}]]
+# Release 2.0 takes release 1.3's place in the modem's floorplan, so every pin stands where 1.3
+# had it: the RE stream, clock, reset and scan pins on the west edge, each scan chain's two pins
+# at its own band of the core, and the results on the east. flow/pins_1.3.tcl lists them.
+source $::env(FLOW_DIR)/pins_1.3.tcl
+foreach entry $frozen_pins {
+    lassign $entry name layer x y status
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    if {$status eq "PLACED"} {
+        foreach pin [[[ord::get_db_block] findBTerm $name] getBPins] { $pin setPlacementStatus PLACED }
+    }
 }
-place_pin -pin_name clk -layer $pin_layer -force_to_die_boundary \
-    -location [list 0 [expr {$core_bottom + $core_height / 2}]]
-set_io_pin_constraint -region left:* \
-    -pin_names {rst_n scan_en re_tdata[*] re_tuser[*] re_tlast re_tvalid re_tready}
-set_io_pin_constraint -region right:* \
-    -pin_names {res_tdata[*] res_tlast res_tvalid res_tready}
-place_pins -hor_layers $pin_layer -ver_layers M5
 
 # RESULT
 report_design_area

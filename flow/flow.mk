@@ -59,7 +59,7 @@ $(3): $(FLOW_BUILD)/$(1).sum
 	$$(call pnr_run,$(FLOW_DIR)/$(1).tcl,$(FLOW_BUILD)/$(1).log)
 endef
 
-$(eval $(call layout,floorplan,$(FLOW_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/views/fakeregfile_128x64.lef,$(FLOW_BUILD)/2_1_floorplan.odb))
+$(eval $(call layout,floorplan,$(FLOW_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/views/fakeregfile_128x64.lef $(FLOW_DIR)/pins_1.3.tcl,$(FLOW_BUILD)/2_1_floorplan.odb))
 $(eval $(call layout,pdn,$(FLOW_BUILD)/2_1_floorplan.odb,$(FLOW_BUILD)/2_2_pdn.odb))
 $(eval $(call layout,scan_swap,$(FLOW_BUILD)/2_2_pdn.odb,$(FLOW_BUILD)/2_3_scan.odb))
 $(eval $(call layout,global_place,$(FLOW_BUILD)/2_3_scan.odb,$(FLOW_BUILD)/3_1_global.odb))
