@@ -28,10 +28,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 # MACRO GRID
 # The macros' supply pins are thin M4 bars across their width, and a macro's whole current can
 # enter one bar at one point. M5 straps cross the bars every 1.08 um for each net, so that a via
-# is near any point, and join the core's M6 straps above. The core's own M6 straps are kept
+# is near any point, and join the core's M6 straps above. They are 0.216 um wide, nearly twice the core's
+# M5 straps, for twice the cuts at each bar: at 625 ps the macros' Liberty power rises, and the
+# drop at the worst 32x46 bar with the fixed macro figures scaled to 625 ps came to 3.01% with
+# straps of 0.12 um. The core's own M6 straps are kept
 # over the macros, because M6 straps that end inside an M7 strap get overlapping V6 arrays.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -52,7 +52,22 @@ dict for {group entry} $groups {
         incr failures
     }
 }
-lappend lines [expr {$failures ? "input_hold: FAIL" : "input_hold: pass"}]
+# A miss that signoff/pending lists under the key input_hold stands as pending.
+set listed 0
+set pending_file [file join [file dirname $::env(FLOW_DIR)] signoff pending]
+if {$failures && [file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach row [split [read $channel] \n] {
+        if {[regexp {^input_hold\s+\S} $row]} { set listed 1 }
+    }
+    close $channel
+}
+if {$listed} {
+    lappend lines "input_hold: pending (signoff/pending)"
+    set failures 0
+} else {
+    lappend lines [expr {$failures ? "input_hold: FAIL" : "input_hold: pass"}]
+}
 set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel

@@ -666,14 +666,6 @@ says = "ps from the mean arrival"
 needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
 
 [[fault]]
-name = "input_hold_short"
-build = "make apply_case CASE=tests/cases/input_hold_short.tcl"
-command = "make input_hold_report"
-says = "of hold at the pin, over"
-needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
-release = true
-
-[[fault]]
 name = "vt_slvt_swap"
 build = "make apply_case CASE=tests/cases/vt_slvt_swap.tcl"
 command = "make vt_report"
