@@ -83,9 +83,7 @@ source $::env(FLOW_DIR)/limit_slvt.tcl
 source $::env(FLOW_DIR)/clone_registers.tcl
 estimate_parasitics -placement
 repair_design
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -220,9 +220,7 @@ repair_setup -setup_margin $eco_setup_margin
 source $::env(FLOW_DIR)/limit_slvt.tcl
 
 # HOLD REPAIR
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use $hold_cells
+repair_hold $eco_hold_margin
 detailed_placement
 foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 global_route -end_incremental

@@ -20,9 +20,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/limit_slvt.tcl
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -6,14 +6,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 flow_hook constraints
 
-# PINS
-# Clock and scan pins stay where the floorplan fixed them. The rest move along their edges to
-# the placed logic.
-set_io_pin_constraint -region left:* \
-    -pin_names {rst_n scan_en re_tdata[*] re_tuser[*] re_tlast re_tvalid re_tready}
-set_io_pin_constraint -region right:* \
-    -pin_names {res_tdata[*] res_tlast res_tvalid res_tready}
-place_pins -hor_layers $pin_layer -ver_layers M5
+# The pins stay where the floorplan put them, at release 1.3's places.
 
 # PLACEMENT
 buffer_ports -inputs -outputs

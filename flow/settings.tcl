@@ -132,3 +132,16 @@ proc leaf_nets {net} {
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# HOLD REPAIR
+# The port buffers keep their size in hold repair. Made into delay cells, they drove the long
+# wire from a west pin to its register with a slew that cost the register 30 ps of setup time.
+proc repair_hold {margin} {
+    global hold_cells
+    set port_buffers [get_cells -quiet {input* output*}]
+    set_dont_touch $port_buffers
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_cells
+    unset_dont_touch $port_buffers
+}
