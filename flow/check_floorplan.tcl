@@ -165,14 +165,15 @@ set flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMas
 set visited {}
 set lengths {}
 set broken {}
-# Repairs may have put buffers or inverters into a hop, so both are followed.
+# Repairs may have put buffers or inverters into a hop, clock inverters among them, so all are
+# followed.
 proc through_repeaters {net visit} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set found [{*}$visit $iterm]
         if {$found ne ""} { return $found }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     set found [through_repeaters [$out getNet] $visit]
@@ -191,7 +192,7 @@ proc reaches_port {net port} {
 }
 proc port_behind {port iterm} {
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return "" }
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} { return "" }
     foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             foreach bterm [[$out getNet] getBTerms] { if {[$bterm getName] eq $port} { return $bterm } }

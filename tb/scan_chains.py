@@ -7,7 +7,7 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 REPEATER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 PORT_BIT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
 
 
