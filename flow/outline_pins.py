@@ -10,8 +10,16 @@ def main(source, target):
     header = []
     rows = {}
     pins = []
+    macros = []
     in_pins = False
+    in_components = False
     for line in lines:
+        if in_components:
+            if line.startswith("END COMPONENTS"):
+                in_components = False
+            elif re.match(r"^\s*- \S+ fake\w+ \+ (FIXED|PLACED) ", line):
+                macros.append(line)
+            continue
         if in_pins:
             pins.append(line)
             if line.startswith("END PINS"):
@@ -27,11 +35,13 @@ def main(source, target):
             x, y, count, step = int(x), int(y), int(count), int(step)
             low, high, _, _ = rows.get(y, (x, x + count * step, orient, site))
             rows[y] = (min(low, x), max(high, x + count * step), orient, site)
+        elif line.startswith("COMPONENTS "):
+            in_components = True
         elif line.startswith("PINS "):
             in_pins = True
             pins.append(line)
-    if len(header) != 6 or not rows or not pins or not pins[-1].startswith("END PINS"):
-        sys.exit("outline_pins: the DEF has no complete header, rows or PINS section")
+    if len(header) != 6 or not rows or not macros or not pins or not pins[-1].startswith("END PINS"):
+        sys.exit("outline_pins: the DEF has no complete header, rows, macros or PINS section")
     steps = {int(m.group(6)) for m in map(ROW.match, (l for l in lines if l.startswith("ROW ")))}
     if len(steps) != 1:
         sys.exit("outline_pins: rows of more than one site width")
@@ -40,6 +50,10 @@ def main(source, target):
     for index, y in enumerate(sorted(rows)):
         low, high, orient, site = rows[y]
         out.append(f"ROW CORE_ROW_{index} {site} {low} {y} {orient} DO {(high - low) // step} BY 1 STEP {step} 0 ;")
+    # The macros come along, since sign-off reads the start as a netlist and wants cells in it.
+    out.append(f"COMPONENTS {len(macros)} ;")
+    out += macros
+    out.append("END COMPONENTS")
     out += pins
     out.append("END DESIGN")
     with open(target, "w") as file:
