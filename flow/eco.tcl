@@ -128,12 +128,14 @@ set output_registers [lsort -unique [lmap pin [get_fanin -to [get_ports {re_trea
     -startpoints_only] { file dirname [get_full_name $pin] }]]
 set register_kinds [concat {*}[lmap size {1 2 3 4} { lmap vt {L R SL} { string cat SDFHx${size}_ASAP7_75t_$vt } }]]
 
-# The score is the smaller of the launch paths' setup slack and the capture's hold slack, each
-# less its repair margin, since res_tready's hold ends at the same registers.
+# The score is the least of the launch paths' setup slack and the capture's setup and hold
+# slack, each less its repair margin, since res_tready's paths end at the same registers.
 proc register_score {name} {
     set score inf
     set launch [lindex [find_timing_paths -from [get_cells $name] -path_delay max -corner slow] 0]
     if {$launch ne ""} { set score [expr {[get_property $launch slack] - $::eco_setup_margin}] }
+    set arrive [lindex [find_timing_paths -to [get_pins $name/D] -path_delay max -corner slow] 0]
+    if {$arrive ne ""} { set score [expr {min($score, [get_property $arrive slack] - $::eco_setup_margin)}] }
     set capture [lindex [find_timing_paths -to [get_pins $name/D] -path_delay min -corner fast] 0]
     if {$capture ne ""} { set score [expr {min($score, [get_property $capture slack] - $::eco_hold_margin)}] }
     return $score
@@ -216,7 +218,12 @@ puts [format "Clock: mean register arrival %.1f ps at the slow corner, %d leaf b
     $mean $resized $moved]
 
 # SETUP REPAIR
+# Sign-off takes another register near the mean as the reference of res_tready's budget, and
+# read its paths 2 to 3 ps under the flow's. The round repairs them against 10 ps more.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 365 [get_ports res_tready]
 repair_setup -setup_margin $eco_setup_margin
+read_sdc $sdc
 source $::env(FLOW_DIR)/limit_slvt.tcl
 
 # HOLD REPAIR

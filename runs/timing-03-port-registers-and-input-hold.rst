@@ -51,7 +51,7 @@ Flow's own hold target 5 ps over the budget        151.6 ps     -1.6 ps
   (second layout)                                  152.3 ps     +2.0 ps
 ECO round pads each input over 144 ps              143.2 ps     -24.1 ps
 Same, a cell taken out again if setup falls        153.1 ps     -23.5 ps
-No target, ECO hold margin 8 ps (kept)             160.5 ps     +14.9 ps
+No target, ECO hold margin 8 ps (kept)             160.4 ps     +39.9 ps
 =================================================  ===========  ===================
 
 The padding in the ECO round judged setup on wires that the new cells did not have yet, so
