@@ -29,3 +29,8 @@ signoff-05,6b2f996,eco,12.4,0.0,7.6,,0,27660,80820
 eco-03,6c2274b,eco,14.9,0.0,7.6,,0,27660,80820
 signoff-06,e4d88e2,eco,14.9,0.0,7.6,,0,27660,80820
 release-1.3,25ac68e,eco,14.9,0.0,7.6,,0,27660,80820
+timing-02,25ac68e,final,-79.1,-215201.8,7.6,,0,19094,80820
+flow-2.0-a,ed76bc0,final,-4.9,-43.2,7.1,,0,19544,85903
+flow-2.0-h,ed76bc0,final,-6.6,-12.7,4.4,,0,19450,86113
+flow-2.0-u,9b479c0,final,9.0,0.0,8.5,,0,19406,84880
+signoff-07,1f031b4,final,11.5,0.0,9.5,,0,27660,84876

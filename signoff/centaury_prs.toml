@@ -619,7 +619,8 @@ release = true
 
 [[fault]]
 name = "ir_bound_over"
-command = "make ir_bound IR_DIR=tests/cases/ir_over"
+build = "cp -r tests/cases/ir_over/. tests/cases/ir_within/"
+command = "make ir_bound IR_DIR=tests/cases/ir_within"
 says = "IR_BOUND FAIL"
 
 [[fault]]
