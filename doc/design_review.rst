@@ -280,6 +280,77 @@ which the first packet behind the readout can be accepted. A design that builds 
 from the live flag therefore also passes C8, and the detector's copy is what keeps the
 report fixed if the egress ever loads word 0 later.
 
+Release 2.0: the 1.6 GHz grade
+------------------------------
+
+The plan of the 625 ps grade was read against the limits and the budgets, and each change of
+the release against the cases it can break. Rows D1 to D3 are the plan's own findings; the
+rest follow the changes made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The drop at 1.6 GHz counted twice: sign-off already takes the Liberty power at the
+       SDC's period, and scaling its whole drop by 709/625 reads about 3.2% for a drop of
+       2.8% and calls for grid work that is not needed.
+     - medium
+     - The bound is sign-off's drop times 1 + 0.134 s, with s the largest share of a sink's
+       current that comes from the fixed macro figures (0.66, factor 1.089).
+     - ``make ir_bound`` on ``signoff-07`` (2.60% VDD, 2.57% VSS); planted fault
+       ``ir_bound_over``
+   * - D2
+     - The bars of the port-register skew and of the RE inputs' hold cited figures measured
+       unlike the 1.1 ones (1.0's report, the views' advance).
+     - low
+     - Port registers within 10 ps of the mean by the clock report; hold need at the pins by
+       flat timing at FF against 1.1's 148.6 ps.
+     - ``make clock_report`` (-6.1 to -2.4 ps at SS); ``make input_hold_report`` (open at
+       160.4 ps, ``signoff/pending``)
+   * - D3
+     - Four stages added bring the latency to 36, the readout wait's last cycle of reserve,
+       and neither a bench assertion nor a thirteenth run can be added.
+     - high
+     - The hazard check is an RTL assertion in the accumulator: every read request of a
+       readout trails the window's last update by eight cycles or more. No stage was added;
+       the latency stays 32.
+     - bench ``workload`` reaches the closest spacing (10 cycles; 6 at 36 stages); planted
+       fault ``latency_over_reserve`` (37 stages) fails it
+   * - D4
+     - The Gold jump's power selected late from the sequencer: a register ahead of the jump
+       would give the jump a stale power if the selection changed in the cycle before a
+       symbol takes the jumped state.
+     - medium
+     - The selection changes only at events, and c_init settles four cycles after any
+       event, so ``ready`` rises after the selected power has settled.
+     - bench (all twelve runs, bit-exact reports); gate-level simulation; equivalence
+   * - D5
+     - ``re_tready``'s rules at 625 ps: a ready path too long for the period would need a
+       registered ready and new rules for the source.
+     - low
+     - None needed: the ingress is unchanged, ``re_tready`` stays a register with 285 ps of
+       its 625 ps inside the block, and the interface's rules stand.
+     - sign-off ``slack`` (``re_tready`` output path); bench ``+ready=random``
+   * - D6
+     - Readout and ``reconfigured`` orders: a change of latency moves when a readout's last
+       profile lands against the flag's clear.
+     - low
+     - None needed: the fixed latency and the readout wait are unchanged.
+     - bench ``count`` and ``order``; ``tests/check_report_changes.py``
+   * - D7
+     - Port registers clocked away from the mean give up their budgets at 625 ps, and the
+       tree builder left whole leaves 10 to 18 ps off at the strip's ends.
+     - medium
+     - The ECO round sizes and flavours the port registers' leaf buffers on the routed tree,
+       aiming 5 ps before the mean.
+     - ``make clock_report``; sign-off ``clocks``
+
 Changes to the plan
 -------------------
 

@@ -61,18 +61,11 @@ if it provides lines within these tolerances.
 Clock, reset and scan
 ---------------------
 
-- ``clk`` enters on the west edge and feeds one balanced tree. Port registers at
-  both ends of the strip lie within 30 ps of the mean clock arrival, so the port
-  budgets hold against the mean arrival.
-- The west port registers are clocked between 0.8 and 22.2 ps after the mean register
-  arrival at SS (-0.5 to +13.2 ps at FF), against -5.3 to +6.7 ps in release 1.1. The late
-  end is one register, ``u_front.u_ingress.pin_beat[13]``, which the tree builder put one
-  buffer level deeper with 110 neighbouring registers. The other 69 end within 7.4 ps at SS.
-  Release 1.3 is a metal-only change and keeps the 1.2 tree, so the figure stays until the
-  next base-layer release. There the clock tree step would move each port register that
-  arrives more than 10 ps from the mean onto a nearby leaf near the mean, as it already
-  does for the macros' clock pins. On the 1.2 layout that puts ``pin_beat[13]`` at about
-  +3 ps at SS, 1.1's figure (run ``timing-01``).
+- ``clk`` enters on the west edge and feeds one balanced tree. The port registers at both
+  ends of the strip are clocked 2 to 6 ps before the mean register arrival at SS (west -6.1 to
+  -2.7 ps, east -5.8 to -2.4 ps; -4.7 to +3.1 ps at FF), so the port budgets hold against the
+  mean arrival. The ECO round sizes the leaf buffers of the routed tree that carry them to put
+  them there (run ``timing-03``).
 - ``rst_n`` is synchronous and must be low for at least 6 cycles. A reset does not
   clear the SRAMs. ``re_tready`` rises at the latest 140 cycles after the reset ends.
 - In functional use ``scan_en`` is held low. In scan shift at 100 MHz it is high and
@@ -96,14 +89,53 @@ Readout and report). Every other bit keeps its 1.2 meaning, so firmware written 
 - A context packet sent before the measurement's first slot, that is after reset or after a
   start with ``clear`` and before the first RE beat of the TRP's next slot, leaves the bit at 0.
 
-Release 1.3 is made in metal alone on release 1.2's base layers. Against 1.2 it changes the
-masks of M1 (via landings only), V1, M2, V2, M3, V3 and M4, and reuses every front-end mask,
-V4 to V9 and M5 to M9. Every cell, its place and the clock tree are 1.2's, and so are the
-pins. The abstract differs only in its M3 and M4 obstructions, which grow by 30 and 62 um2
-along the new wires inside what 1.2 already obstructs. The Liberty models keep every arc; at
-SS the RE inputs' checks and ``re_tready``'s clock-to-output move by up to 0.6 ps and the
-view's minimum period rises to 704.1 ps, and at FF nothing moves by more than 0.3 ps (run
-``views-04``). The figures below are 1.2's and hold for 1.3 within those amounts.
+Release 1.3 was made in metal alone on release 1.2's base layers. Release 2.0 carries the flag
+in its RTL and is laid out anew, so every one of its masks is new.
+
+Release 2.0: the 1.6 GHz grade
+------------------------------
+
+Release 2.0 runs at 625 ps (1.6 GHz) with the function of release 1.3, in the same outline,
+with every pin on the same edge, in the same place and order, so it takes 1.3's place in the
+modem's floorplan unchanged. The GDS, abstract, models and netlist are all new.
+
+The port budgets keep their values in ps, so at 625 ps they take a larger share of the period.
+The modem's side of each interface must meet the same absolute delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Delay
+     - Share of 709 ps
+     - Share of 625 ps
+   * - ``re_*`` inputs
+     - 285 ps
+     - 40%
+     - 46%
+   * - ``re_tready`` output
+     - 320 ps
+     - 45%
+     - 51%
+   * - ``res_*`` outputs
+     - 390 ps
+     - 55%
+     - 62%
+   * - ``res_tready`` input
+     - 355 ps
+     - 50%
+     - 57%
+
+- Hold at the inputs: with an ideal edge at the ``clk`` pin and data that may change right at
+  it, flat timing at FF gives the RE inputs a need of 160.4 ps of hold at the pins and
+  ``res_tready`` 169.3 ps, against 148.6 and 153.9 ps in release 1.1 (run ``timing-03``).
+  The bar of 1.1's figure is not met: the modem must hold the RE inputs about 12 ps longer
+  than it did for 1.1, or clock the pin that much earlier (Hold at the inputs, below).
+- Insertion delay: 316 to 406 ps at SS and 186 to 232 ps at FF in the models, without derates, about 20 ps above 1.3's (Timing models, below).
+- Power: 242.7 mW on the workload at TT, 42.8 mW of it in the standard cells and 199.9 mW in the macros by their Liberty power at 625 ps and the specification's figures.
+- Static drop: 2.39% on VDD and 2.36% on VSS by sign-off, which takes the Liberty power at 625 ps but the fixed macro figures at their 1.41 GHz values. Scaled for those figures the drop is bounded by 2.60% and 2.57% (``make ir_bound``), within the 3% limit. The macros' M5 straps are 0.216 um wide for it.
+- The scan shift mode is unchanged at 100 MHz, and ``scan_en`` must change at least two
+  functional periods, 1.25 ns, before a rising edge.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -116,13 +148,12 @@ within about 20 um, and the control units have them within about 14 um. ``make r
 lists each spare, its place and whether it is free (``build/reports/spares.tsv``).
 
 A functional change after tape-out goes through the metal-only ECO stage on the released
-layout. Release 1.3 is such a change: ``make final`` builds release 1.2's layout as the base
-(``build/flow/base``, checked against the 1.2 release's sums) and carries the 1.3 RTL onto
-its spares (``eco/reconfigured``). ``make metal_eco`` runs the same stage on another layout,
-with ``ECO_BASE``, ``ECO_NETLIST`` (the changed RTL synthesized), ``ECO_REGISTERS`` (the
-registers whose next state it alters or adds) and ``ECO_DIR``. ``make eco_trial`` carries
-the trial change of ``eco/trial`` through it onto the routed layout in ``build/flow/final``
-and judges the result with sign-off's ``frozen``, ``equiv`` and ``routing``.
+layout, as release 1.3's flag did on release 1.2. ``make metal_eco`` runs the stage on a
+routed layout, with ``ECO_BASE``, ``ECO_NETLIST`` (the changed RTL synthesized),
+``ECO_REGISTERS`` (the registers whose next state it alters or adds) and ``ECO_DIR``.
+``make eco_trial`` carries the trial change of ``eco/trial`` through it onto the routed layout
+in ``build/flow/final`` and judges the result with sign-off's ``frozen``, ``equiv`` and
+``routing`` (run ``eco-04``, on a 2.0 layout of the same flow before its last port changes).
 
 - A new register takes its whole cone, and a changed register a patch. A cone stops at the
   base's registers and ports, and at the D pin of an unchanged register or the enable of a
@@ -168,7 +199,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the signed-off routed
-database in ``build/flow/final`` (the layout built on ``faecd9d``) and its extracted
+database in ``build/flow/final`` (the layout built on ``2f175f5``) and its extracted
 parasitics. It runs ``make reports`` first, so the two routed-database reports always come
 from the same database as the views.
 
@@ -211,7 +242,7 @@ from the same database as the views.
      - flow extraction
      - func
    * - ``centaury_prs_func.sdc``
-     - block constraints, 709 ps
+     - block constraints, 625 ps
      - SS
      - flow extraction
      - func
@@ -280,8 +311,8 @@ slack under the SDC's uncertainty and derates.
 The models' setup and hold checks carry the block's 5% derates and leave out the clock
 uncertainty. The clock-to-output arcs and the clock tree insertion on ``clk`` are written
 without derates, so the modem must derate the model's cell delays as it derates its own
-cells. Under the derate the block's registers see the edge between 282 and 383 ps after the
-pin at SS (165 and 225 ps at FF).
+cells. Under the derate the block's registers see the edge between 300 and 426 ps after the
+pin at SS (177 and 243 ps at FF). Release 2.0's figures (run ``views-05``):
 
 .. list-table::
    :header-rows: 1
@@ -290,29 +321,30 @@ pin at SS (165 and 225 ps at FF).
      - SS
      - FF
    * - Clock tree insertion, min to max, without derates
-     - 297 to 364 ps
-     - 174 to 214 ps
+     - 316 to 406 ps
+     - 186 to 232 ps
    * - ``clk`` to ``res_tvalid``
-     - 450 ps
-     - 262 ps
+     - 447 ps
+     - 264 ps
    * - ``clk`` to ``re_tready``
-     - 521 ps
-     - 287 ps
+     - 513 ps
+     - 289 ps
    * - Hold at ``re_tvalid``
-     - 236 ps
-     - 150 ps
+     - 233 ps
+     - 148 ps
    * - Minimum period in the view
-     - 696.7 ps
-     - 417.0 ps
+     - 616.0 ps
+     - 401.0 ps
 
-Release 1.1 builds the tree of ``BUFx8`` and ``BUFx4`` and gates 107 branches, which put
-its insertion about 60 ps above release 1.0's. The hold that the inputs need at the pin rose
-with it.
-
-Release 1.2 adds the 210 spare flops to the tree, which left the insertion within 3 ps of
-1.1's. Its ECO round found no setup repair worth its area, so the result stream's
-clock-to-output and the inputs' hold at the pin are 11 to 58 ps longer than in 1.1, within
-the budgets (the figures above are 1.2's).
+The insertion is about 20 ps above release 1.3's (297 to 364 ps at SS), since the tree of the
+625 ps layout has more leaf buffers (1,096 against 981) and the ECO round sized the leaves of
+the port registers. The spread from min to max is the block's whole register arrival under
+its own tree, so a modem that takes the model's early and late insertion as the range of the
+block's registers reads each port budget against the edge of that range, not against the
+mean that the budgets count from. Read so, ``res_tready`` misses setup at the pin by 27.5 ps
+and the result stream misses hold by 12.7 ps at SS (1.9 ps at FF), while flat timing of the
+netlist and SPEF against the mean arrival meets every budget at both corners (run
+``views-05``). The modem should time these ports against the mean insertion, or flat.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
@@ -320,11 +352,7 @@ Hold at the inputs
 The RE stream inputs and ``res_tready`` need their data held after the edge at the ``clk``
 pin for longer than a register's clock-to-output, so a ``clk`` that reached the pin together
 with the modem's registers would miss hold there. The models were read under a small top with
-a register on every stream pin, and derated every cell of the top, the models included. With
-the top's registers clocked at the model's early and late insertion, as the block's own
-registers are, every pin met its budget with positive setup and hold at both corners. With
-the pin and the top's registers on one edge, the RE inputs missed hold by up to 149 ps and
-``res_tready`` by up to 163 ps.
+a register on every stream pin, and derated every cell of the top, the models included.
 
 .. list-table::
    :header-rows: 1
@@ -333,28 +361,22 @@ the pin and the top's registers on one edge, the RE inputs missed hold by up to 
      - Least advance of the pin, SS
      - Least advance of the pin, FF
    * - RE stream
-     - 272 ps
+     - 279 ps
      - 170 ps
    * - ``res_tready``
-     - 241 ps
-     - 156 ps
+     - 279 ps
+     - 172 ps
 
 The advance is how far the edge at the ``clk`` pin must come ahead of the early edge at the
 modem's registers when the data may change right at that edge, as the specification's
 minimum input delay of 0 allows. The figures assume an ideal ``clk`` edge and the data edges
 of an x1 register. A modem tree balanced to the model's insertion gives an advance of at
-least 282 ps at SS and 165 ps at FF under a 5% early derate. That covers both inputs at SS,
-by 10 ps, and ``res_tready`` at FF, by 9 ps, but leaves the RE stream 5 ps short at FF, where
-the modem must delay the RE inputs by at least 5 ps or clock the pin that much earlier. Views of a
-1.1 layout covered both inputs, by 13 ps at FF (run ``views-03``, on ``bf3d9ee`` rather than
-the released ``aec3f31``). The late west port register does not set
-this figure, because hold repair lengthened its input path by as much as its clock is late.
-It is set by the least padded RE input, ``re_tdata[34]``, whose path in 1.2 kept 63 ps of
-data delay against 87 ps in 1.1 while its clock barely moved, so the need of the RE inputs
-moved by -8 to +24 ps between the releases (run ``timing-01``). A hold target on the RE
-inputs in the flow's constraints would restore the margin at the next base-layer release.
-A modem that clocks the pin later still must add the difference as delay on each of these
-inputs.
+least 300 ps at SS and 177 ps at FF under a 5% early derate, which covers the RE stream by 21
+and 6 ps and ``res_tready`` by 21 and 5 ps. By flat timing with an ideal edge at the pin, the
+RE inputs need 160.4 ps of hold at the pins at FF and ``res_tready`` 169.3 ps, against 148.6
+and 153.9 ps in release 1.1: the inputs' padding for hold at 625 ps had to give way to their
+setup (run ``timing-03``). A modem that clocks the pin later than its balanced tree must add
+the difference as delay on each of these inputs.
 
 The models were timed against flat timing of the netlist and SPEF with the same clock edge,
 data edges and launch edge at the pins, and every input agreed within 0.1 ps in setup and
