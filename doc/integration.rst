@@ -199,7 +199,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the signed-off routed
-database in ``build/flow/final`` (the layout built on ``2f175f5``) and its extracted
+database in ``build/flow/final`` (the layout built on ``1ca061c``) and its extracted
 parasitics. It runs ``make reports`` first, so the two routed-database reports always come
 from the same database as the views.
 

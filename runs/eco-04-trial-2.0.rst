@@ -11,7 +11,7 @@ record is the stage's own, at SS on its extraction, unless it names sign-off.
 
 The layout was a 2.0 layout of the flow on ``ed76bc0`` (run ``flow-2.0-h``), from before the
 pins were held at release 1.3's places and the ECO round sized the port registers' leaves.
-The stage was not run again on the released layout of ``2f175f5``.
+The stage was not run again on the released layout of ``1ca061c``.
 
 Cause
 -----

@@ -2,7 +2,7 @@ Views 5: release 2.0
 ====================
 
 ``make views`` and ``make views_read`` ran on the layout of ``signoff-07`` (``1f031b4``, the
-same layout as the release commit ``2f175f5``), one corner a session.
+same layout as the release commit ``1ca061c``), one corner a session.
 
 The abstract keeps release 1.3's outline and pins. Against the abstract of ``views-04`` (1.3),
 ``SIZE``, ``ORIGIN``, ``CLASS`` and ``FOREIGN`` are the same, and all 173 pins carry the same

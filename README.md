@@ -8,8 +8,9 @@ combines the slot's comb-staggered symbols per subcarrier, turns each slot into 
 a 256-bin window for each of eight TRPs. On request it reports the first bin above a
 noise-derived threshold, its neighbours, the peak and the noise floor on a second
 AXI4-Stream, and since release 1.3 whether the TRP's context changed during the
-measurement. It is one flat ASAP7 hard macro with one clock at 1.41 GHz (709 ps) and
-20 SRAM macros.
+measurement. It is one flat ASAP7 hard macro with one clock and 20 SRAM macros. Release 2.0
+runs it at 1.6 GHz (625 ps), laid out anew in release 1.3's outline and pins; releases 1.0 to
+1.3 ran at 1.41 GHz (709 ps).
 
 ![Layout](doc/layout.png)
 
@@ -20,68 +21,78 @@ strap is a supply pin, and the marks on the west and east edges are the signal p
 
 ## Targets and results
 
-Release 1.3 is a metal-only change on release 1.2's base layers: `make final` rebuilds the
-1.2 layout from its RTL, checks it against the 1.2 release's GDS and DEF sums, and carries
-the `reconfigured` flag onto its spare cells (`eco/reconfigured`). Figures come from the
-release run `release-1.3`: `make release` on a clean checkout of commit `25ac68e` with `build/`
-empty, which rebuilt the base with the 1.2 sums, the same 1.3 layout as the recorded run
-`signoff-06` (whose figures `runs/signoff.csv` holds), and ended in **SIGNOFF PASS** with the
-release bars; and from the project's own checks on the same layout. Timing through the SRAMs
-rests on their typical-only views and is an estimate, and so are power and IR drop.
+Release 2.0 is the 1.6 GHz grade: the function of release 1.3, laid out on all layers at
+625 ps in 1.3's outline, with every pin in 1.3's place and order. Figures come from the
+release run `release-2.0`: `make release` on a clean checkout of commit `1ca061c` with `build/`
+empty, which built the same layout as the recorded run `signoff-07` (whose figures
+`runs/signoff.csv` holds) and ended in **SIGNOFF PASS** with the release bars; and from the
+project's own checks on the same layout. Timing through the SRAMs rests on their typical-only
+views and is an estimate, and so are power and IR drop.
 
 The bar column gives the value that each figure was checked against, and by what.
 
 | Target | Bar checked | Measured | Checked by |
 |---|---|---|---|
-| Setup, SS, 709 ps with 20 ps uncertainty and 5% OCV | slack at least 0; goal +14 ps | +14.9 ps | sign-off `slack`, `goals` |
-| Hold, FF, 10 ps uncertainty | slack at least 0; goal +6.5 ps | +7.6 ps | sign-off `slack`, `goals` |
-| Scan shift mode, 10 ns | slack at least 0 | setup +5.6 ns, hold +7.6 ps | sign-off `slack` |
-| Standard-cell power on the workload | goal 38.0 mW (15% below 1.0's 44.71 mW) | 36.09 mW | sign-off `power`, `goals` |
-| Port budgets | the specification's delays, no easier | held | sign-off `sdc` |
-| Port-register skew | 30 ps from the mean register arrival (own); 35.45 ps (sign-off) | -0.5 to +22.2 ps (own, SS); 21.0 ps (sign-off, SS) | `make clock_report`; sign-off `clocks` |
-| SLVT share | at most 35% of logic cells; 1.0's 25.8% | 10.6%, spares in | `make vt_report` |
-| Outline | die 27,660 um2 at most, 4:1 strip, 62% at synthesis (frozen) | die 27,659.7 um2, core 327.24 x 81.81 um (4.0:1), 60.9% at synthesis, 71.3% placed | sign-off `goals`, `placement`; `make flow_check` |
-| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +8.5 ps (flow extraction) | `make latency_report` |
+| Clock | 625 ps (goal), the limits' 709 ps at most | 625 ps | sign-off `goals`, `sdc` |
+| Setup, SS, 20 ps uncertainty and 5% OCV | slack at least 0; goal +10 ps | +11.5 ps (res_tready to the result registers) | sign-off `slack`, `goals` |
+| Hold, FF, 10 ps uncertainty | slack at least 0; goal +6.5 ps | +9.5 ps | sign-off `slack`, `goals` |
+| Scan shift mode, 10 ns | slack at least 0 | setup +5.68 ns, hold +9.5 ps | sign-off `slack` |
+| Standard-cell power on the workload | goal 43.1 mW (1.1's goal of 38.0 mW at 709 ps, per cycle) | 42.79 mW | sign-off `power`, `goals` |
+| Port budgets | the specification's delays in ps, no easier | held | sign-off `sdc` |
+| Port-register skew | 10 ps from the mean register arrival at SS (own); sign-off's limit | -6.1 to -2.4 ps (own, SS); 9.3 ps (sign-off, SS, at most 31.25 ps) | `make clock_report`; sign-off `clocks` |
+| RE inputs' hold at the pins, FF | at most 148.6 ps (1.1, run `timing-01`) | **open**: 160.4 ps (`signoff/pending`, run `timing-03`) | `make input_hold_report` |
+| SLVT share | at most 35% of logic cells | 14.9%, spares in | `make vt_report` |
+| Outline and pins | 1.3's die, core, pins and pin order | the same: the extract of outline and pins matches 1.3's sum; sign-off `frozen` 4 of 4 kept | `make frozen_start`; sign-off `frozen`, `goals` |
+| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +9.0 ps by the flow's extraction | `make latency_report` |
 | Control-register fanout | at most 24 loads | 24 | `make fanout_report` |
 | Sustained rate | 512 cycles a profile, 0 stall cycles | 512 cycles, 0 stall cycles | bench `workload`, sign-off `goals` |
-| Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 2.45% (17.2 mV) | sign-off `ir` |
-| Size | about 82,000 placed cells; synthesized cells at most 164,000 (the locked ceiling) | 66,733 by sign-off's count of the 1.3 netlist (buffers and ties aside); 80,820 placed logic cells, unchanged from 1.2, of which 65,087 from synthesis, 4,463 repair, 6,972 hold buffers, 1,360 register copies, 981 clock tree buffers, 170 port buffers, 107 clock gates and 1,680 spare and tie cells | sign-off `size`, `placement` |
-| Router violations, DRC, LVS, parasitics | none; DRC on draws that cover the windows the change touched | 0, pass, pass, pass; DRC on the default draw and six seeds, which reach all 53 windows that the change touched (`runs/release-1.3.rst`) | sign-off `routing`, `drc`, `lvs`, `parasitics` |
+| Static IR drop | 3% per rail, also with the fixed macro figures at 625 ps | VDD 2.39% (16.7 mV), VSS 2.36% (16.6 mV); bounded at 625 ps by 2.60% and 2.57% | sign-off `ir`; `make ir_bound` |
+| Size | about 82,000 placed cells; synthesized cells at most 164,000 | 66,872 by sign-off's count of the 2.0 netlist (buffers and ties aside); 84,876 placed logic cells, of which 63,473 from synthesis, 8,988 repair, 7,428 hold buffers, 1,921 register copies, 1,096 clock tree buffers, 151 port buffers, 107 clock gates and 1,712 spare and tie cells | sign-off `size`, `placement`; `make vt_report` |
+| Router violations, DRC, LVS, parasitics | none; DRC on draws that reach the die's windows | 0, pass, pass, pass; DRC on the default draw and six seeds, which reach 222 of the 297 windows (`runs/release-2.0.rst`) | sign-off `routing`, `drc`, `lvs`, `parasitics` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off `coverage` |
-| Mutants | 28 of 30 and 20 of 20 caught | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| Equivalence, frozen base, gate-level simulation | proved equal; 0 cells added, removed, resized or moved, M5 to M9 and V4 to V9 unchanged; every run passes | pass | sign-off `equiv`, `rtl`, `frozen`, `gatesim`; `make equiv` |
-| Reset, clock gates and scan | no unknown control output after 6 edges; no gated edge while any of the 107 gates is closed; every chain shifts, the 11 spare flops of the change in place | pass | `make reset_x reset_random scan_shift` |
-| Own checks as planted faults | each fails on its bad input | 13 of 13 in the release run, the 5 marked for a release among them | sign-off `faults` |
+| Mutants | 28 of 30 and 20 of 20 caught | 28 of 30 and 20 of 20; mutants 6 and 15 survive, both argued in `tb/README.rst` | sign-off `mutants` |
+| Equivalence, gate-level simulation | proved equal; every run passes | pass | sign-off `equiv`, `rtl`, `gatesim`; `make equiv` |
+| Reset, clock gates and scan | no unknown control output after 6 edges; no gated edge while any of the 107 gates is closed; every chain shifts | pass | `make reset_x reset_random scan_shift` |
+| Own checks as planted faults | each fails on its bad input | 15 of 15 in the release run, the 6 marked for a release among them | sign-off `faults` |
 
-Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 221.6 mW, 185.6 mW of it
-in the macros.
+Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 242.7 mW, 199.9 mW of it in the macros.
 
-### Release 1.2 against 1.3
+### Release 1.3 against 2.0
 
-Sign-off's figures, `signoff-04` against the release run `release-1.3`, and the stage's own
-reports (`build/flow/eco`):
+Sign-off's figures of the release runs `release-1.3` and `release-2.0`, and the project's own
+reports on both layouts (`flow/cell_origins.py`; leakage at SS from the flow's timer on each
+layout's own extraction):
 
-| Figure | 1.2 (`4a3d4bd`) | 1.3 (`25ac68e`) |
+| Figure | 1.3 (`25ac68e`) | 2.0 (`1ca061c`) |
 |---|---|---|
-| Spare flops used and left | 0, 210 | 11, 199 |
-| Spare gates used and left | 0, 1,260 | 68, 1,192 |
-| Placed cells, cell area | 80,820, 12,150 um2 | the same cells in the same places |
-| Standard-cell power | 36.08 mW | 36.09 mW |
-| Setup, SS | +16.8 ps | +14.9 ps |
-| Hold, FF | +7.6 ps | +7.6 ps |
-| Held layers | | M5 to M9 and V4 to V9 unchanged; 128 nets on M1 to M4, 2,371 um of wire against 2,134 um of pin half-perimeter (1.11), 2,183 vias |
-| Masks changed | | M1 (via landings), V1, M2, V2, M3, V3, M4 |
+| Clock | 709 ps (1.41 GHz) | 625 ps (1.6 GHz) |
+| Setup, SS | +14.9 ps (goal +14) | +11.5 ps (goal +10) |
+| Hold, FF | +7.6 ps | +9.5 ps |
+| SLVT share of logic cells | 10.6% | 14.9% |
+| Placed logic cells | 80,820 | 84,876 |
+| of these from synthesis, as resized | 63,601 | 63,473 |
+| repair buffers and rebuilt logic | 5,665 | 8,988 |
+| hold buffers | 6,972 | 7,428 |
+| register copies (with their inverters) | 1,644 | 1,921 |
+| clock tree buffers | 981 | 1,096 |
+| port buffers, clock gates, spare and tie cells | 170, 107, 1,680 | 151, 107, 1,712 |
+| Cell area | 12,150 um2 | 12,462 um2 |
+| Standard-cell power on the workload, TT | 36.09 mW | 42.79 mW |
+| Standard-cell energy per profile (512 cycles) | 13.10 nJ | 13.69 nJ |
+| Standard-cell leakage at SS | 0.69 mW | 1.04 mW |
+| Fixed latency | 32 cycles | 32 cycles |
+| Static drop, VDD and VSS | 2.52%, 2.45% | 2.39%, 2.36% (bounded at 2.60% and 2.57% with the fixed macro figures at 625 ps) |
 
-The change is specified in `doc/interface.rst`, modelled, and tested by the `count` run. Release 1.2's RTL fails
-the `count`, `order`, `random` and `saturation` runs, at 31 report words in all, each in word 0
-bit 5 alone; `tests/check_report_changes.py` holds every case's expected reports to 1.2's in the
-same way. Its cost and each RTL
-that was tried on the spares are in `eco/reconfigured/README.rst` and
-`runs/eco-02-reconfigured.rst`. The first layout of the change missed the setup goal by 1.6 ps
-(`signoff-05`): the flag's tap on the parser's shared decode looped round a via of the wire
-that it joined, and every fF on that net costs each clock gate enable about 5 ps. The stage now
-joins a tap at the stubs of that wire too, which made the tap 2.6 um straight and the
-enables' paths +14.9 ps (`runs/eco-03-enable-tap.rst`).
+The cell counts come from `flow/cell_origins.py` on each release's final netlist, by instance
+name. Leakage at SS is the timer's on each layout's own extraction with the kit's SS libraries.
+
+The flow closed every class at 625 ps without a stage on the fixed-latency path: synthesis at
+high effort, 10 ps of setup kept in hand through global routing, flavour and size in repair,
+and an ECO round that clocks the port registers near the mean and sizes the output registers
+(runs `timing-02` and `timing-03`, `doc/plan.rst`, Timing budget). The one RTL change for
+timing selects the Gold generator's x2 power a cycle ahead of its jump. The accumulator's
+readout hazard is now an RTL assertion, which fails with a latency of 37 (planted fault
+`latency_over_reserve`).
 
 ### Spare cells, release 1.1 against 1.2
 
@@ -128,12 +139,12 @@ has the breakdown of 1.0 that chose them.
 
 ## State
 
-Release 1.3 (`25ac68e`) is **signed off**: it adds the `reconfigured` report flag in metal
-alone on release 1.2's base layers, and its release run ended in SIGNOFF PASS with `frozen`
-judged against 1.2's base (0 cells added, removed, resized or moved; M5 to M9 and V4 to V9
-unchanged). `signoff/pending` is empty. The base is rebuilt from this checkout (1.2's RTL by
-reversing `eco/reconfigured/rtl.patch`) and must match the 1.2 release's GDS and DEF sums
-before the change is carried (`make base_check`, planted fault `base_sum_wrong`).
+Release 2.0 (`1ca061c`) is **signed off**: the 1.6 GHz grade of release 1.3's function, laid
+out anew at 625 ps in 1.3's outline with every pin in 1.3's place (`flow/pins_1.3.tcl`, written
+from 1.3's DEF by `flow/pin_table.py`), judged by sign-off's `[frozen]` against an extract of
+1.3's outline and pins whose sum `signoff/outline_pins_1.3.sha256` holds (`make frozen_start`,
+planted fault `frozen_pin_moved`). Release 1.3 stays buildable from its commit `25ac68e`; its
+metal-only build on 1.2's base has left this checkout.
 
 The outline stayed frozen: die 329.40 x 83.97 um (27,659.7 um2), core 327.24 x 81.81 um, set in
 `flow/settings.tcl`, held by the floorplan check and bounded by the locked limits. There is one
@@ -141,19 +152,38 @@ level, so flat timing across a hierarchy does not apply.
 
 Closed: the specification and review tables, the reference model and cases, the RTL at
 full size with two lanes and 107 clock gates, the testbench with coverage and mutants in CI,
-constraints by mode, the flow from synthesis to GDS with scan, clock tree, routing, a flavour
-recovery stage and an ECO stage, 105 clusters of spare cells, the metal-only ECO stage with its
-marker, scan and held-layer reports, carrying release 1.3's flag on 1.2's base with `[frozen]`
-judged and signed off, the power grid for the 3% drop, the flow's own power estimate on the
-workload's activity, the hand-off views of 1.3 read back, and the project's own checks (four-state and random-start
-reset with the clock gate check on every gate, scan shift with the `scan_en` timing rule,
-latency, fanout, clock, Vt and floorplan reports, the flow gate with both sign-off modes, the
-base sums and the report changes against 1.2), each planted as a sign-off fault.
+constraints by mode, the flow from synthesis to GDS at 625 ps with scan, clock tree, routing, a
+flavour recovery stage and an ECO stage that places the port registers on the tree, 105
+clusters of spare cells, the metal-only ECO stage run on the 2.0 layout with the trial change
+(`make eco_trial`, run `eco-04`), the power grid for the 3% drop at 625 ps, the hand-off views
+of 2.0 read back, and the project's own checks (four-state and random-start reset with the
+clock gate check on every gate, scan shift with the `scan_en` timing rule, latency, fanout,
+clock, Vt, floorplan and input hold reports, the drop bound, the frozen outline and pins, the
+flow gate with both sign-off modes, the report changes against 1.2, and the readout hazard
+assertion), each planted as a sign-off fault where it can fail on its own.
 
-Open: none of the release's items. The weaknesses below stay.
+Open: the RE inputs' hold at the pins (`signoff/pending`, key `input_hold`): 160.4 ps at FF against
+1.1's 148.6 ps. Three attempts, a hold target in the flow's constraints, padding in the ECO
+round and an earlier clock at the west registers, each lowered it only at the cost of the
+inputs' setup at 625 ps (run `timing-03`). Its planted fault waits until the bar closes.
 
 Known weaknesses:
 
+- Setup at 625 ps is held by the flow alone, with 32 stages on the fixed-latency path. At sign-off 323 endpoints lie within 10 ps above the goal, 155 of them twiddle products (run `timing-04`).
+  On the worst 100 endpoints sign-off's extraction reads 1.7 to 6.4 ps more slack than the
+  flow's own, which set the flow's 10 ps margin (run `timing-02`); on the RE inputs it reads
+  about 6 ps less, because sign-off takes another register near the mean as the inputs'
+  reference.
+- The flow's setup repair holds `scan_en` low, so a scan input is unobservable to it. Its
+  rebuffering then put clock inverters (`CKINVDCx20`) into scan hops, which the floorplan
+  check and the scan chain tracer now follow as inverters; they had read 519 flops as
+  unchained.
+- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um a draw. The default draw and seeds 43, 41, 44, 14, 50 and 22 reach 222 windows; 47 more are reached only by other probed seeds, which were not run, and 28 by none of the 39 draws probed (`runs/release-2.0.rst` lists both). No whole-die DRC was run.
+- The views were read back in a small top of the project's, not in the modem. Read through the
+  models with the top's registers at the model's early and late insertion, `res_tready` misses
+  setup at the pin by 27.5 ps and the result stream misses hold by 12.7 ps at SS (1.9 ps at FF),
+  because that range is the block's whole register spread under its derate; flat timing
+  against the mean arrival meets every budget (run `views-05`, `doc/integration.rst`).
 - The layout and sign-off use a copy of the kit's `fakeregfile_128x64` abstract whose
   M4 supply bars start 0.096 um from the signal pin edge in place of 0.048 um, because
   the kit's bars are closer to the pins than M4 spacing allows (run `route-01`). Every
@@ -161,8 +191,8 @@ Known weaknesses:
   supply metal as far from the pins (`doc/integration.rst`, Views).
 - The macros have typical-only views and no layout, so timing through their pins,
   power and IR drop are estimates, and the GDS holds them as black boxes.
-- One mutant of the sign-off draw survives (`release-1.3`): counter 1's shortened `active`
-  flag, argued in `tb/README.rst`. Mutant 31 (bit 7 of a TRP's profile count stuck at 0) is
+- Two mutants of the sign-off draw survive (`signoff-07`): counter 1's shortened `active`
+  flag and the detector's busy held at 0 in the readout wait, both argued in `tb/README.rst`. Mutant 31 (bit 7 of a TRP's profile count stuck at 0) is
   caught by the case `count`, which takes a count through 127, 128, 255 and 256 but not to
   the end of its range at 65,535, which would take about 400 s of simulation against the
   bench's 40 s (`tb/README.rst`). It took the place of one of the bench's 12 runs, and now also
@@ -176,30 +206,7 @@ Known weaknesses:
   gate-level simulation from random and all-ones starts.
 - The flow's two-cycle multicycle on `scan_en` rests on a bench assertion that holds
   the stimulus to the tester rule, not on the tester itself.
-- The flow's setup repairs hold `scan_en` low, as sign-off's functional mode does, and
-  its final check times both modes. Release 1.3 meets the +14 ps setup goal by 0.9 ps, at
-  the clock gate enable of TRP 1's first context group; the next path, in the transform,
-  has +15.3 ps. The stage's own extraction reads the 1.3 layout's worst path at +4.9 ps, so
-  it judges a change only relative to the base (+2.8 ps there).
-- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um. The default draw and
-  seeds 2, 7, 11, 13, 22 and 25 reach all 53 windows that the 1.3 change touched and pass
-  (`runs/release-1.3.rst`); no whole-die DRC was run.
-- The port slack of the result stream depends on which register near the mean clock
-  arrival a timer takes as the reference, by up to 15 ps. The flow keeps 20 ps in hand
-  there (`constraints/flow.sdc`).
-- The views were read back in a small top of the project's, not in the modem. The inputs now
-  need more hold at the pin than in 1.0, because the clock tree's insertion rose by
-  about 60 ps (`doc/integration.rst`).
-- The flow's power estimate reads 2 to 5% above sign-off's.
-- The RE inputs need 5 ps more advance at FF than a modem tree balanced to the model's
-  insertion gives. The least padded RE input (`re_tdata[34]`) sets it, not the west port
-  register `pin_beat[13]`, which is clocked up to 22 ps after the mean arrival (1.1: 7 ps)
-  because the tree put it one level deeper; the clock tree is held in 1.3, and the base-layer
-  change that would restore 1.1's figure is in `doc/integration.rst` (run `timing-01`).
-- Hold at FF fell from +9.5 to +7.6 ps in 1.2 on one scan hop, `res_tlast` to
-  `res_tdata[16]/SI`, whose launch flop the setup repair swapped to SLVT (run `timing-01`).
-- The ECO round's margin repair did nothing on the 1.2 layout (the router's repair priced
-  every step above its gain), so setup holds +16.8 ps without the 20 ps margin that 1.1's round kept.
+- The flow's power estimate read 2 to 5% above sign-off's on 1.0 and 1.1; it was not run on 2.0.
 - The metal-only ECO stage's new wires couple into base nets with little slack. They are
   routed at each layer's own spacing, so most of their M3 and M4 runs lie one pitch from
   another wire, and in 1.3 two spare flops' scan nets, routed again whole, ran beside the
@@ -222,9 +229,10 @@ Known weaknesses:
 | 1.1 | `5798790` | the same views from the 1.1 layout. Standard-cell power 37.02 mW against 44.71 mW, from clock gates on idle registers, ring delay lines, a clock tree without `BUFx12f` and flavour recovery; setup +17.3 ps and hold +9.5 ps; SLVT 12.3%; the integration notes renewed for the new insertion and input hold |
 | 1.2 | `6e85e29` | the same views from the 1.2 layout with 105 clusters of spare cells (1,680 cells, 0.37 mW), and the metal-only ECO stage (`make metal_eco`) tried on a trial change; standard cells 36.08 mW, setup +16.8 ps, hold +7.6 ps |
 | 1.3 | `25ac68e` | the same views from the 1.3 layout: the `reconfigured` flag (report word 0, bit 5) in metal alone on 1.2's base layers, on 11 spare flops and 68 spare gates, masks M1 (via landings) to M4 and V1 to V3 changed; setup +14.9 ps, hold +7.6 ps, standard cells 36.09 mW; the LEF differs from 1.2's only in M3 and M4 obstructions (run `views-04`), and the integration notes gain the flag and the masks |
+| 2.0 | `1ca061c` | the 1.6 GHz grade: release 1.3's function laid out anew at 625 ps in 1.3's outline, with every pin in 1.3's place and order (LEF pins equal to 1.3's, run `views-05`); setup +11.5 ps, hold +9.5 ps, standard cells 42.79 mW, SLVT 14.9%, Liberty minimum period 616.0 ps at SS; the RE inputs' hold at the pins open at 160.4 ps |
 
 Every release rests on estimates wherever the SRAMs take part: timing through their pins,
-power and the static drop. Releases 1.0 to 1.3 stay buildable from their commits.
+power and the static drop. Releases 1.0 to 2.0 stay buildable from their commits.
 
 ## Layout of the repository
 
@@ -248,11 +256,11 @@ command's lock, design, bench, coverage and mutant checks, the layout flow from
 synthesis to GDS at full size, the floorplan check and the flow gate, the early
 sign-off on the placed design, the equivalence of the final netlist with the RTL,
 the layout reports, and the four-state reset, random-start reset and scan shift
-simulations. `make final` builds release 1.2's base from this checkout, checks its GDS and DEF
-against the 1.2 release's sums (`make base_check` alone) and carries release 1.3's change
-onto its spares; `make base` stops at the base.
-`make signoff` adds the whole sign-off run, and `make release` the same run with the
-release bars, from a clean checkout with `build/` empty. `make views` writes the
+simulations. `make final` builds the layout from this checkout's RTL at 625 ps, and
+`make frozen_start` checks its outline, macros and pins against release 1.3's (the sum in
+`signoff/outline_pins_1.3.sha256`).
+`make signoff` adds the whole sign-off run and the drop bound (`make ir_bound`), and
+`make release` the same with the release bars, from a clean checkout with `build/` empty. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, and
 the latency and fanout reports) to `build/views/`, and `make views_read` reads them
 back once in a small top and in KLayout. `make power_estimate` runs the workload on the
