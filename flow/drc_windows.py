@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Windows of the die that sign-off's DRC draws checked.
-
-Reads the window GDS files that a run of the drc group leaves in its drc folder and prints, for
-each folder, the column/row of every window on the die's grid of 33 by 9. The x of a window
-comes from its vertical layers (M3, M5, M7) and the y from its horizontal ones (M2, M4, M6),
-whose shapes the clip cuts across their length. With --union the distinct windows of all the
-folders are counted against the 297 of the die. With --changed BASE.def FINAL.def the windows
-that hold a wire or via that differs between the two layouts are listed, and any of them that
-the folders' draws did not reach.
-"""
 import argparse
 import glob
 import re
@@ -22,6 +12,8 @@ COLUMNS = 33
 ROWS = 9
 
 
+# The clip cuts the vertical layers (M3, M5, M7) across their length, so they give x, and the
+# horizontal ones (M2, M4, M6) give y.
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
@@ -86,34 +78,80 @@ def changed_windows(base_path, final_path):
     return windows
 
 
+def listing(windows):
+    return ", ".join(f"{column}/{row}" for column, row in sorted(windows))
+
+
+def folder_draw(folder):
+    files = sorted(glob.glob(folder + "/window*.gds"), key=lambda f: int(re.search(r"window(\d+)", f).group(1)))
+    if not files:
+        raise SystemExit(f"FAIL no window files in {folder}")
+    windows = [window_of(f) for f in files]
+    if None in windows:
+        raise SystemExit(f"FAIL a window of {folder} has no routing layer to place it by")
+    return folder, windows
+
+
+# Draw lines are this script's own output (SEED COUNT c/r, c/r, ...), as the probes keep them.
+def file_draws(path):
+    draws = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip():
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3 or not fields[1].isdigit():
+            raise SystemExit(f"FAIL {path}:{number}: not a draw line")
+        windows = []
+        for word in fields[2].split(","):
+            match = re.fullmatch(r"\s*(\d+)/(\d+)\s*", word)
+            if not match:
+                raise SystemExit(f"FAIL {path}:{number}: {word.strip()!r} is not a window")
+            windows.append((int(match.group(1)), int(match.group(2))))
+        if len(windows) != int(fields[1]):
+            raise SystemExit(f"FAIL {path}:{number}: draw {fields[0]} gives {fields[1]} windows and lists {len(windows)}")
+        draws.append((fields[0], windows))
+    return draws
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs")
+    parser.add_argument("--draws", action="append", default=[], metavar="FILE",
+                        help="draw lines (SEED COUNT c/r, ...) such as the probes write")
     parser.add_argument("--union", action="store_true")
     parser.add_argument("--changed", nargs=2, metavar=("BASE_DEF", "FINAL_DEF"))
     args = parser.parse_args()
 
     changed = changed_windows(*args.changed) if args.changed else set()
     if args.changed:
-        print(f"changed windows: {len(changed)}:", ", ".join(f"{c}/{r}" for c, r in sorted(changed)))
+        print(f"changed windows: {len(changed)}:", listing(changed))
+
+    draws = [folder_draw(folder) for folder in args.folders]
+    for path in args.draws:
+        draws.extend(file_draws(path))
+
+    # A draw holds distinct windows, so a repeat means a clip was placed wrong or a draw line was
+    # edited, and the union would come out short without a word.
     seen = set()
-    for folder in args.folders:
-        files = sorted(glob.glob(folder + "/window*.gds"), key=lambda f: int(re.search(r"window(\d+)", f).group(1)))
-        if not files:
-            raise SystemExit(f"FAIL no window files in {folder}")
-        windows = [window_of(f) for f in files]
-        if None in windows:
-            raise SystemExit(f"FAIL a window of {folder} has no routing layer to place it by")
+    for label, windows in draws:
+        if len(set(windows)) != len(windows):
+            twice = {window for window in windows if windows.count(window) > 1}
+            raise SystemExit(f"FAIL {label}: {len(windows)} windows but {len(set(windows))} distinct, twice: {listing(twice)}")
         seen.update(windows)
-        print(folder, len(windows), ", ".join(f"{c}/{r}" for c, r in sorted(windows)))
+        print(label, len(windows), listing(windows))
+
     if args.union:
-        print(f"distinct windows: {len(seen)} of {COLUMNS * ROWS}")
-        missing = [f"{c}/{r}" for c in range(COLUMNS) for r in range(ROWS) if (c, r) not in seen]
-        print("never drawn:", ", ".join(missing))
-    if args.changed and args.folders:
-        left = sorted(changed - seen)
-        print(f"changed windows drawn: {len(changed) - len(left)} of {len(changed)}; not drawn:",
-              ", ".join(f"{c}/{r}" for c, r in left) or "none")
+        grid = {(column, row) for column in range(COLUMNS) for row in range(ROWS)}
+        missing = grid - seen
+        print(f"distinct windows: {len(seen)} of {len(grid)}")
+        print(f"not reached: {len(missing)}:", listing(missing) or "none")
+        if len(missing) != len(grid) - len(seen):
+            raise SystemExit(f"FAIL {len(grid)} windows less {len(seen)} reached leaves {len(grid) - len(seen)}, "
+                             f"but {len(missing)} are not reached (off the grid: {listing(seen - grid)})")
+
+    if args.changed and draws:
+        left = changed - seen
+        print(f"changed windows drawn: {len(changed) - len(left)} of {len(changed)}; not drawn:", listing(left) or "none")
 
 
 if __name__ == "__main__":

@@ -100,9 +100,12 @@ Together they reach 217 of the 297 windows (``flow/drc_windows.py --union`` on t
 seven folders; the probes, taken on earlier layouts of the same die, had promised 222, so a
 draw moves a few windows with the layout after all). The 80 windows that no run reached::
 
-    0/3, 0/7, 2/1, 3/0, 3/2, 3/3, 3/5, 3/6, 3/8, 4/8, 6/3, 6/5, 6/8, 7/0, 7/3, 8/0, 8/2, 8/5, 8/6, 8/8, 9/0, 9/6, 9/8, 10/0,
-    10/1, 10/2, 10/3, 10/6, 10/7, 10/8, 11/3, 11/8, 12/0, 12/5, 12/8, 13/6, 13/8, 14/0, 14/2, 14/7, 14/8, 15/2, 16/0, 16/7, 16/8,
-    17/0, 19/3, 21/4, 22/1, 22/6, 22/8, 23/4
+    0/3, 0/7, 2/1, 3/0, 3/2, 3/3, 3/5, 3/6, 3/8, 4/8, 6/3, 6/5, 6/8, 7/0, 7/3, 8/0, 8/2, 8/5,
+    8/6, 8/8, 9/0, 9/6, 9/8, 10/0, 10/1, 10/2, 10/3, 10/6, 10/7, 10/8, 11/3, 11/8, 12/0, 12/5,
+    12/8, 13/6, 13/8, 14/0, 14/2, 14/7, 14/8, 15/2, 16/0, 16/7, 16/8, 17/0, 19/3, 21/4, 22/1,
+    22/6, 22/8, 23/4, 23/5, 23/6, 23/7, 23/8, 24/8, 25/0, 25/1, 25/2, 25/3, 26/0, 26/7, 26/8,
+    27/4, 27/6, 27/7, 27/8, 28/4, 28/6, 28/7, 28/8, 29/0, 29/1, 29/2, 29/3, 30/0, 30/2, 30/4,
+    31/7
 
 Of these, the probes found 28 that none of the 39 probed draws reaches, mostly over the SRAM
 macros::

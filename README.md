@@ -48,7 +48,7 @@ The bar column gives the value that each figure was checked against, and by what
 | Sustained rate | 512 cycles a profile, 0 stall cycles | 512 cycles, 0 stall cycles | bench `workload`, sign-off `goals` |
 | Static IR drop | 3% per rail, also with the fixed macro figures at 625 ps | VDD 2.39% (16.7 mV), VSS 2.36% (16.6 mV); bounded at 625 ps by 2.60% and 2.57% | sign-off `ir`; `make ir_bound` |
 | Size | about 82,000 placed cells; synthesized cells at most 164,000 | 66,872 by sign-off's count of the 2.0 netlist (buffers and ties aside); 84,876 placed logic cells, of which 63,473 from synthesis, 8,988 repair, 7,428 hold buffers, 1,921 register copies, 1,096 clock tree buffers, 151 port buffers, 107 clock gates and 1,712 spare and tie cells | sign-off `size`, `placement`; `make vt_report` |
-| Router violations, DRC, LVS, parasitics | none; DRC on draws that reach the die's windows | 0, pass, pass, pass; DRC on the default draw and six seeds, which reach 222 of the 297 windows (`runs/release-2.0.rst`) | sign-off `routing`, `drc`, `lvs`, `parasitics` |
+| Router violations, DRC, LVS, parasitics | none; DRC on draws that reach the die's windows | 0, pass, pass, pass; DRC on the default draw and six seeds, which reach 217 of the 297 windows (`runs/release-2.0.rst`) | sign-off `routing`, `drc`, `lvs`, `parasitics` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off `coverage` |
 | Mutants | 28 of 30 and 20 of 20 caught | 28 of 30 and 20 of 20; mutants 6 and 15 survive, both argued in `tb/README.rst` | sign-off `mutants` |
 | Equivalence, gate-level simulation | proved equal; every run passes | pass | sign-off `equiv`, `rtl`, `gatesim`; `make equiv` |
@@ -178,7 +178,7 @@ Known weaknesses:
   rebuffering then put clock inverters (`CKINVDCx20`) into scan hops, which the floorplan
   check and the scan chain tracer now follow as inverters; they had read 519 flops as
   unchained.
-- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um a draw. The default draw and seeds 43, 41, 44, 14, 50 and 22 reach 222 windows; 47 more are reached only by other probed seeds, which were not run, and 28 by none of the 39 draws probed (`runs/release-2.0.rst` lists both). No whole-die DRC was run.
+- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um a draw. The default draw and seeds 43, 41, 44, 14, 50 and 22 reach 217 windows; 52 more are reached only by other probed seeds, which were not run, and 28 by none of the 39 draws probed (`runs/release-2.0.rst` lists both). No whole-die DRC was run.
 - The views were read back in a small top of the project's, not in the modem. Read through the
   models with the top's registers at the model's early and late insertion, `res_tready` misses
   setup at the pin by 27.5 ps and the result stream misses hold by 12.7 ps at SS (1.9 ps at FF),
