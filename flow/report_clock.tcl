@@ -1,12 +1,12 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report_parasitics.tcl
 
 # FILES
 set database [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$build/final/$top.odb"}]
-set spef [file rootname $database].spef
 set report $::env(REPORT_DIR)/clock.txt
 file delete $report
-foreach file [list $database $spef $::env(REPORT_SDC)] {
+foreach file [list $database $::env(REPORT_SDC)] {
     if {![file exists $file]} { puts "FAIL missing $file"; exit 1 }
 }
 
@@ -15,7 +15,7 @@ read_db $database
 if {[info exists ::env(REPORT_CASE)]} { source $::env(REPORT_CASE) }
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+set parasitics [load_parasitics $database {slow fast}]
 
 # CLOCK PINS
 # The register files' write clocks have no clock-to-output arc, so the macros' clock pins are
@@ -101,7 +101,7 @@ foreach {end ports} $ends {
 set register_mean {}
 set lines {}
 lappend lines "Clock tree, $top, [file tail $database]"
-lappend lines "Rising clk at the clock pins, midway between early and late, [file tail $::env(REPORT_SDC)] with [file tail $spef]"
+lappend lines "Rising clk at the clock pins, midway between early and late, [file tail $::env(REPORT_SDC)] with $parasitics"
 lappend lines ""
 lappend lines [format "%-6s  %-16s  %6s  %8s  %8s  %8s  %8s" corner sinks count "min ps" "max ps" "mean ps" "skew ps"]
 foreach corner {slow fast} {

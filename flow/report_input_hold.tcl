@@ -1,11 +1,11 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/report_parasitics.tcl
 
 # FILES
 set database [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$build/final/$top.odb"}]
-set spef [file rootname $database].spef
 set report $::env(REPORT_DIR)/input_hold.txt
 file delete $report
-foreach file [list $database $spef $::env(REPORT_SDC)] {
+foreach file [list $database $::env(REPORT_SDC)] {
     if {![file exists $file]} { puts "FAIL missing $file"; exit 1 }
 }
 
@@ -16,19 +16,19 @@ foreach file [corner_libraries FF] { read_liberty -corner fast $file }
 read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-read_spef -corner fast $spef
+set parasitics [load_parasitics $database fast]
 
 # HOLD NEEDED AT THE PINS
 # An input that changes right at the edge of clk at the pin needs its data held for the late
 # capture clock and the hold time, less its shortest path. With the input delay at 0 from clk
 # itself and no hold uncertainty, the worst hold slack of each input is that need, negated.
 set_clock_uncertainty -hold 0 [get_clocks clk]
-# The RE stream's bar is release 1.1's need, measured so on its layout (run timing-01).
+# The bars are release 1.1's needs, measured so on its layout (run timing-01).
 set groups {
     "RE stream" {{re_tdata[*] re_tuser[*] re_tlast re_tvalid} 148.6}
-    "res_tready" {{res_tready} {}}
+    "res_tready" {{res_tready} 153.9}
 }
-set lines [list "Hold needed at the input pins at FF, $top, [file tail $database] with [file tail $spef]" ""]
+set lines [list "Hold needed at the input pins at FF, $top, [file tail $database] with $parasitics" ""]
 lappend lines [format "%-12s %7s  %9s  %7s  %s" inputs count "need ps" "bar ps" "worst input"]
 set failures 0
 dict for {group entry} $groups {

@@ -8,7 +8,8 @@ REPORT_DIR := $(FLOW_ROOT)/build/reports
 REPORT_DB := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 REPORT_SDC := $(FLOW_ROOT)/constraints/func.sdc
 REPORT_MODEL := $(FLOW_ROOT)/model/prs_model.py
-export REPORT_DIR REPORT_DB REPORT_SDC REPORT_MODEL
+REPORT_PARASITICS ?= spef
+export REPORT_DIR REPORT_DB REPORT_SDC REPORT_MODEL REPORT_PARASITICS
 
 .PHONY: reports latency_report fanout_report clock_report vt_report spares_report input_hold_report
 
@@ -71,3 +72,35 @@ IR_DIR ?= build/signoff/centaury_prs
 .PHONY: ir_bound
 ir_bound:
 	$(PYTHON) $(FLOW_DIR)/ir_bound.py $(IR_DIR) signoff/centaury_prs.limits.toml
+
+# CLOCK TREE, HOLD BUFFERS AND CLOCK PATHS
+# Reports of the present tree, for the next clock distribution to be measured against. With
+# POWER_INSTANCES naming sign-off's instances.tsv of the same layout, the tree report adds the
+# tree's power.
+.PHONY: tree_report hold_buffers_report clock_paths_report
+
+tree_report: | $(REPORT_DIR)
+	POWER_INSTANCES=$(POWER_INSTANCES) $(call report_run,tree)
+
+# The total is checked against flow/cell_origins.py on the layout's netlist.
+hold_buffers_report: | $(REPORT_DIR)
+	$(call pnr_run,$(FLOW_DIR)/report_hold_buffers.tcl,$(REPORT_DIR)/hold_buffers.log)
+	$(PYTHON) $(FLOW_DIR)/report_hold_buffers.py $(REPORT_DIR)/hold_buffers.tsv $(basename $(REPORT_DB)).v \
+	  $(REPORT_DIR)/hold_buffers.txt
+
+# Setup at SS and hold at FF, one session each.
+clock_paths_report: | $(REPORT_DIR)
+	CLOCK_PATHS_CHECK=setup $(call pnr_run,$(FLOW_DIR)/report_clock_paths.tcl,$(REPORT_DIR)/clock_paths_setup.log)
+	CLOCK_PATHS_CHECK=hold $(call pnr_run,$(FLOW_DIR)/report_clock_paths.tcl,$(REPORT_DIR)/clock_paths_hold.log)
+	cat $(REPORT_DIR)/clock_paths_setup.txt $(REPORT_DIR)/clock_paths_hold.txt > $(REPORT_DIR)/clock_paths.txt
+	cat $(REPORT_DIR)/clock_paths.txt
+
+# STAGE REPORTS
+# The clock and input hold reports on a stage's database (STAGE=4_cts or 5_1_global_route), on
+# parasitics estimated from placement, in build/reports/STAGE. Their figures are estimates.
+STAGE ?= 4_cts
+
+.PHONY: stage_reports
+stage_reports:
+	$(MAKE) --no-print-directory clock_report input_hold_report REPORT_DB=$(FLOW_BUILD)/$(STAGE).odb \
+	  REPORT_PARASITICS=placement REPORT_DIR=$(REPORT_DIR)/$(STAGE)

@@ -667,6 +667,13 @@ says = "ps from the mean arrival"
 needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
 
 [[fault]]
+name = "clock_report_without_parasitics"
+build = "rm -f build/flow/final/centaury_prs.spef"
+command = "make clock_report"
+says = "FAIL missing"
+needs = ["build/flow/final/centaury_prs.odb"]
+
+[[fault]]
 name = "vt_slvt_swap"
 build = "make apply_case CASE=tests/cases/vt_slvt_swap.tcl"
 command = "make vt_report"
