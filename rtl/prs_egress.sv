@@ -24,14 +24,16 @@ module prs_egress (
   (* keep *) logic [COPIES-1:0][3:0] pending;   // one-hot, the word to show next
   (* keep *) logic [COPIES-1:0] shown;          // copies of res_tvalid
 
-  logic [63:0] advance_data;
-  logic [63:0] hold_data;
-  logic        advance_valid;
-  logic        advance_last;
-  logic        hold_valid;
-  logic        hold_last;
-  logic [COPIES-1:0][3:0] advance_pending;
-  logic [COPIES-1:0][3:0] hold_pending;
+  // Kept, so that res_tready selects between them in one mux level and synthesis does not fold
+  // the select into the gates of the candidates.
+  (* keep *) logic [63:0] advance_data;
+  (* keep *) logic [63:0] hold_data;
+  (* keep *) logic        advance_valid;
+  (* keep *) logic        advance_last;
+  (* keep *) logic        hold_valid;
+  (* keep *) logic        hold_last;
+  (* keep *) logic [COPIES-1:0][3:0] advance_pending;
+  (* keep *) logic [COPIES-1:0][3:0] hold_pending;
 
   // NEXT WORD
   // Both candidates come from registers, so res_tready passes through a buffer tree
