@@ -11,7 +11,9 @@ flow_hook constraints
 # The tree builder would give the SRAMs a tree of their own, clocked well before the flops. Their
 # clock pins leave the tree while it is built. Each macro then gets a leaf buffer of its own,
 # beside the leaf buffer nearest to it in the same clock branch and fed from the same net, so
-# that it is clocked with its neighbouring flops without loading their leaf.
+# that it is clocked with its neighbouring flops without loading their leaf. A macro clock pin
+# loads 25 fF, as much as 40 flops, so the buffer is BUFx16f for one pin and BUFx24 for two.
+set macro_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -28,8 +30,21 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [llength $macro_clocks] macros held out of the tree"
 
+# CLOCK GATES
+# Every gate is a level of its registers' clock path, so it takes the flavour of the tree.
+set gate_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+_ASAP7_75t_)(L|R|SL)$} $master -> base]} continue
+    $inst swapMaster [[ord::get_db] findMaster $base$clock_gate_flavour]
+    incr gate_count
+}
+puts "Clock: $gate_count clock gates in ${clock_gate_flavour}VT"
+
 # CLOCK TREE
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+    -repair_clock_nets
 
 foreach entry $macro_clocks {
     lassign $entry inst root_name pins
@@ -51,13 +66,8 @@ foreach entry $macro_clocks {
     set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
     set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
-    if {$nearest eq ""} {
-        set feed $root
-        set master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
-    } else {
-        set feed [[$nearest findITerm A] getNet]
-        set master [$nearest getMaster]
-    }
+    set feed [expr {$nearest eq "" ? $root : [[$nearest findITerm A] getNet]}]
+    set master [[ord::get_db] findMaster [lindex $macro_clock_buffers [expr {[llength $pins] - 1}]]]
     set buffer [odb::dbInst_create $block $master clkbuf_$name]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
@@ -70,6 +80,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+source $::env(FLOW_DIR)/scan_procs.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 
 # TIMING REPAIR BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers, which exists only now.

@@ -233,6 +233,33 @@ foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $build/6_3_eco_drc.rpt -verbose 0
+
+# HOLD BUFFERS THAT NO LONGER SERVE
+# Hold repair only adds, and in this round it judged the nets that the round had changed without
+# their wires, so it padded paths that are long enough once routed (two buffers of 63 ps at SS
+# on res_tready's paths, with 21 and 39 ps of hold slack left at FF). On the routed wires each
+# hold buffer goes whose hold slack, less its own delay at FF, keeps the hold margin. They go
+# one at a time, so that a path never loses two on one reading. A net that a removal joins has
+# no wires until it is routed again, which reads its hold as shorter than it is.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+set needless 0
+foreach cell [get_cells -quiet {hold* input_hold*}] {
+    set name [get_full_name $cell]
+    set input [get_pins -quiet $name/A]
+    set output [get_pins -quiet $name/Y]
+    if {![llength $input] || ![llength $output]} continue
+    # A buffer off every timed path reads no arrival, and stays.
+    if {[catch {expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+            [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}} delay]} continue
+    if {[get_property $output slack_min] - $delay < $eco_hold_margin} continue
+    remove_buffers $name
+    incr needless
+}
+puts "Hold: $needless hold buffers no longer needed, removed"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build/6_3_eco_drc.rpt -verbose 0
 filler_placement $fill_cells
 global_connect
 write_db $build/6_3_eco.odb

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/scan_procs.tcl
 read_db $build/3_1_spares.odb
 
 # SCAN CHAINS
@@ -17,33 +18,6 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 2 $flops]
 set bands [expr {2 * $scan_chains}]
 set count [llength $flops]
-
-proc hop_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]__scan]
-        $iterm connect $net
-    }
-    return $net
-}
-
-proc drop_dead {net} {
-    if {[llength [$net getBTerms]]} return
-    set inputs {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT"} return
-    }
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        foreach input [$driver getITerms] {
-            if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
-        }
-        odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] { drop_dead $input }
-}
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band_east [lrange $flops [expr {2 * $chain * $count / $bands}] [expr {(2 * $chain + 1) * $count / $bands - 1}]]

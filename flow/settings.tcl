@@ -29,10 +29,12 @@ proc corner_libraries {corner} {
 
 # CELLS
 # As in synthesis, but the scan flops are free once swapped in, and hold repair may use the HB
-# delay cells at the macro inputs. SLVT is held under its cap by limit_slvt.tcl after each setup
-# repair, with 2% in hand for the cells that later stages add.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG* DFFHQN* DFFLQN*}
-set slvt_share 0.33
+# delay cells at the macro inputs. Clock inverters stay out of data repair, which had put
+# a clock inverter into a scan hop. SLVT is held under its cap by limit_slvt.tcl after each setup
+# repair, with 1% in hand for the cells that later stages add. These are hold buffers in RVT and
+# the ECO round's few cells, and flavour recovery then takes SLVT to about half the cap.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG* DFFHQN* DFFLQN* CKINV*}
+set slvt_share 0.34
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
@@ -75,10 +77,15 @@ set spare_control_cells 20
 set spare_control_spacing 6
 
 # CLOCK TREE
-# BUFx12f is left out of the tree. As a leaf driver it took most of the tree's internal power
-# for loads that BUFx8 and BUFx4 drive within the slew limit (run power-02).
-set cts_buffers {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx24_ASAP7_75t_L
+# Drivers and gates of the tree are SLVT, which takes a quarter off each level's delay, and the
+# smallest driver is BUFx8, so that a leaf holds up to 30 clock pins and the tree needs fewer
+# levels. One hop may carry the clock from the pin past the strip's centre. The derivation and
+# the trials are in the plan's clocking section and run clock-02.
+set cts_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_cluster_size 30
+set cts_buffer_distance 250
+set clock_gate_flavour SL
 set hold_margin 5
 # The ECO round's setup repair keeps 20 ps in hand in the functional mode. The flow's
 # extraction read 0.8 ps under sign-off's on the worst path, which reached only +14.0 ps.
