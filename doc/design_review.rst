@@ -379,3 +379,54 @@ Changes to the plan
      - The jump polynomial is computed once per context or start (9 cycles of stall,
        allowed up to 16), and each symbol's state is one product with it.
      - front-end unit runs against a bit-serial generator; bench ``lte`` and ``nr``
+
+Release 2.1: the clock distribution
+-----------------------------------
+
+The plan of release 2.1 (a clock distribution designed for the strip, scan chains stitched
+again on the built tree, and the hold padding that this saves) was reviewed against the
+specification's budgets, release 2.0's records and the kit's SS clock cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An absolute arrival bar of 330 ps at the strip's limit: the east end lies 327 um from
+       ``clk``, and a repeated trunk on the M5 values that the tree step estimates with puts
+       the latest gated east register near 338 ps.
+     - high
+     - The bars are relative to 2.0 by the same report: the mean at SS at least 30 ps and the
+       latest at least 40 ps below 2.0's, and the spread no larger.
+     - ``make clock_report`` (all sinks) on 2.0's and 2.1's routed databases at SS and FF
+   * - E2
+     - Hold buffers read from the worst hold endpoints, which are worst because they carry no
+       buffer; a bar of half the count can fail with every hop across leaves mended.
+     - medium
+     - 2.0's buffers are counted by what they pad, and the bar is 2.0's count less the
+       buffers on scan hops across leaves.
+     - ``make hold_buffers_report`` on both routed databases (runs ``clock-01``, ``release-2.1``)
+   * - E3
+     - A standard-cell power goal below 2.0's without a budget: hold buffers cost about
+       0.02 uW each, and the leaf levels are set by the clock pins that 2.1 keeps.
+     - medium
+     - The goal stays at 43.1 mW, and the tree's power by level is reported against 2.0's.
+     - sign-off ``power`` on the release run; ``make tree_report`` with sign-off's instance power
+   * - E4
+     - The clock and input hold reports stop without a SPEF, which only the final stage
+       writes, so the plan's judgement at the tree and global route cannot be made.
+     - medium
+     - At those stages the reports estimate parasitics from placement and mark their figures
+       as estimates; without either they fail.
+     - ``make stage_reports``; planted fault ``clock_report_without_parasitics``
+   * - E5
+     - A baseline from the timing models (insertion at the smallest input slew, without the
+       SDC's driving cells) against a bar read by the clock report.
+     - low
+     - The baseline is the clock report's all-sinks row on 2.0's routed database.
+     - ``make clock_report`` on both routed databases, in the README's comparison

@@ -667,6 +667,14 @@ says = "ps from the mean arrival"
 needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
 
 [[fault]]
+name = "input_hold_short"
+build = "make apply_case CASE=tests/cases/input_hold_short.tcl"
+command = "make input_hold_report"
+says = "of hold at the pin, over"
+needs = ["build/flow/final/centaury_prs.odb", "build/flow/final/centaury_prs.spef"]
+release = true
+
+[[fault]]
 name = "clock_report_without_parasitics"
 build = "rm -f build/flow/final/centaury_prs.spef"
 command = "make clock_report"
