@@ -76,6 +76,7 @@ foreach entry $macro_clocks {
     $buffer setPlacementStatus PLACED
 }
 global_connect
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets

@@ -89,6 +89,22 @@ foreach name [lsort -unique [lmap pin $port_pins { file dirname [get_full_name $
     dict lappend port_leaves [$leaf getName] $inst
 }
 
+# The leaf's other registers move with the port registers, so a size that takes any register
+# of the leaf under the setup margin, or further under it, is passed over. On the first 2.1
+# layout the descrambler's registers on two west leaves lost 8 ps to it.
+proc leaf_setup {leaf_name} {
+    set worst inf
+    foreach iterm [[[ord::get_db_block] findNet $leaf_name] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        foreach pin [get_pins -quiet [list $name/D $name/QN]] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
 set rerouted {}
 set resized 0
 dict for {leaf_name insts} $port_leaves {
@@ -99,11 +115,12 @@ dict for {leaf_name insts} $port_leaves {
     set original [[$driver getMaster] getName]
     set best $original
     set best_offset $before
+    set floor [expr {min([leaf_setup $leaf_name], $eco_setup_margin)}]
     foreach master $leaf_buffers {
         if {[get_lib_cells -quiet */$master] eq ""} continue
         replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$master] 0]
         set offset [worst_offset $insts]
-        if {abs($offset) < abs($best_offset)} {
+        if {abs($offset) < abs($best_offset) && [leaf_setup $leaf_name] >= $floor} {
             set best $master
             set best_offset $offset
         }
@@ -240,26 +257,30 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 # on res_tready's paths, with 21 and 39 ps of hold slack left at FF). On the routed wires each
 # hold buffer goes whose hold slack, less its own delay at FF, keeps the hold margin. They go
 # one at a time, so that a path never loses two on one reading. A net that a removal joins has
-# no wires until it is routed again, which reads its hold as shorter than it is.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-global_route -start_incremental
-set needless 0
-foreach cell [get_cells -quiet {hold* input_hold*}] {
-    set name [get_full_name $cell]
-    set input [get_pins -quiet $name/A]
-    set output [get_pins -quiet $name/Y]
-    if {![llength $input] || ![llength $output]} continue
-    # A buffer off every timed path reads no arrival, and stays.
-    if {[catch {expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
-            [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}} delay]} continue
-    if {[get_property $output slack_min] - $delay < $eco_hold_margin} continue
-    remove_buffers $name
-    incr needless
+# no wires until it is routed again, which reads its hold as shorter than it is, so a second
+# pass on the routed result takes what the first left (a delay cell with 46 ps of hold slack on
+# the first reading and 59 ps once routed, on an RE input).
+foreach pass {1 2} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    global_route -start_incremental
+    set needless 0
+    foreach cell [get_cells -quiet {hold* input_hold*}] {
+        set name [get_full_name $cell]
+        set input [get_pins -quiet $name/A]
+        set output [get_pins -quiet $name/Y]
+        if {![llength $input] || ![llength $output]} continue
+        # A buffer off every timed path reads no arrival, and stays.
+        if {[catch {expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}} delay]} continue
+        if {[get_property $output slack_min] - $delay < $eco_hold_margin} continue
+        remove_buffers $name
+        incr needless
+    }
+    puts "Hold: $needless hold buffers no longer needed, removed in pass $pass"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $build/6_3_eco_drc.rpt -verbose 0
 }
-puts "Hold: $needless hold buffers no longer needed, removed"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build/6_3_eco_drc.rpt -verbose 0
 filler_placement $fill_cells
 global_connect
 write_db $build/6_3_eco.odb

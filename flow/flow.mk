@@ -63,7 +63,7 @@ $(eval $(call layout,floorplan,$(FLOW_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/v
 $(eval $(call layout,pdn,$(FLOW_BUILD)/2_1_floorplan.odb,$(FLOW_BUILD)/2_2_pdn.odb))
 $(eval $(call layout,scan_swap,$(FLOW_BUILD)/2_2_pdn.odb,$(FLOW_BUILD)/2_3_scan.odb))
 $(eval $(call layout,global_place,$(FLOW_BUILD)/2_3_scan.odb,$(FLOW_BUILD)/3_1_global.odb))
-$(eval $(call layout,spares,$(FLOW_BUILD)/3_1_global.odb,$(FLOW_BUILD)/3_1_spares.odb))
+$(eval $(call layout,spares,$(FLOW_BUILD)/3_1_global.odb $(FLOW_DIR)/spares_2.0.tcl,$(FLOW_BUILD)/3_1_spares.odb))
 $(eval $(call layout,scan_stitch,$(FLOW_BUILD)/3_1_spares.odb $(FLOW_DIR)/scan_procs.tcl,$(FLOW_BUILD)/3_2_stitch.odb))
 $(eval $(call layout,place,$(FLOW_BUILD)/3_2_stitch.odb $(FLOW_DIR)/clone_registers.tcl,$(FLOW_BUILD)/3_place.odb))
 $(eval $(call layout,cts,$(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/clone_registers.tcl $(FLOW_DIR)/scan_procs.tcl $(FLOW_DIR)/scan_order.tcl,$(FLOW_BUILD)/4_cts.odb))

@@ -70,11 +70,9 @@ set spare_cells {
     {buf BUFx2_ASAP7_75t_SL 1}
 }
 set spare_tie_values {flop 0 nand 0 nor 0 inv 0 buf 0 aoi 1 oai 1 ao 1 xor 1 xnor 1}
+set spare_control_units {u_front.u_sequencer u_back.u_detector u_front.u_config u_front.u_ingress u_back.u_egress}
 set spare_coarse_columns 14
 set spare_coarse_rows 5
-set spare_control_units {u_front.u_sequencer u_back.u_detector u_front.u_config u_front.u_ingress u_back.u_egress}
-set spare_control_cells 20
-set spare_control_spacing 6
 
 # CLOCK TREE
 # Drivers and gates of the tree are SLVT, which takes a quarter off each level's delay, and the
@@ -90,9 +88,11 @@ set hold_margin 5
 # The ECO round's setup repair keeps 20 ps in hand in the functional mode. The flow's
 # extraction read 0.8 ps under sign-off's on the worst path, which reached only +14.0 ps.
 set eco_setup_margin 20
-# The ECO round's hold repair keeps 8 ps in hand at FF, over the 6.5 ps goal, since the earlier
-# rounds' 5 ps left the first 625 ps layout at +5.4 ps.
-set eco_hold_margin 8
+# The ECO round's hold repair keeps 11 ps in hand at FF, over the 6.5 ps goal. On the worst 100
+# hold endpoints of the first 2.1 layout, sign-off's extraction read up to 2.1 ps less hold
+# slack than the flow's (median 0.3), and the flow's last extraction 1.1 ps less than the
+# round's own, which left a margin of 10 ps at +6.8 ps in sign-off (run clock-02).
+set eco_hold_margin 11
 
 # ROUTING
 set min_routing_layer M2

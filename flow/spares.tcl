@@ -14,9 +14,10 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # CLUSTER CENTRES
-# A coarse grid leaves no cell of the core more than 20 um from a cluster. A fine grid adds
-# clusters where the control units are dense, since a late functional change is most likely
-# there.
+# A coarse grid leaves no cell of the core more than 20 um from a cluster. More clusters sit where
+# the control units are dense, since a late functional change is most likely there. Their
+# places are release 2.0's (flow/spares_2.0.tcl), so that the release keeps its spare clusters
+# while the placement around them changes.
 proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 set coarse_x [expr {($core_x1 - $core_x0) / double($spare_coarse_columns)}]
 set coarse_y [expr {($core_y1 - $core_y0) / double($spare_coarse_rows)}]
@@ -28,32 +29,10 @@ for {set row 0} {$row < $spare_coarse_rows} {incr row} {
     }
 }
 
-set fine_x [expr {$coarse_x / 2}]
-set fine_y [expr {$coarse_y / 2}]
-set fine_columns [expr {2 * $spare_coarse_columns}]
-set fine_rows [expr {2 * $spare_coarse_rows}]
-set control_counts [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set control 0
-    foreach prefix $spare_control_units {
-        if {[string match $prefix.* $name]} { set control 1; break }
-    }
-    if {!$control || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set key [expr {min($fine_columns - 1, int(($x - $core_x0) / $fine_x))}],[expr {min($fine_rows - 1, int(($y - $core_y0) / $fine_y))}]
-    dict incr control_counts $key
-}
-foreach {key count} $control_counts {
-    if {$count < $spare_control_cells} continue
-    lassign [split $key ,] column row
-    set x [expr {$core_x0 + ($column + 0.5) * $fine_x}]
-    set y [expr {$core_y0 + ($row + 0.5) * $fine_y}]
-    set near 0
-    foreach centre $centres {
-        if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) < [um $spare_control_spacing]} { set near 1; break }
-    }
-    if {!$near} { lappend centres [list $x $y control] }
+source $::env(FLOW_DIR)/spares_2.0.tcl
+foreach centre $spare_control_centres {
+    lassign $centre x y
+    lappend centres [list [um $x] [um $y] control]
 }
 
 # OBSTACLES

@@ -44,7 +44,7 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
-# RELEASE 2.0 TARGETS
+# RELEASE 2.0 AND 2.1 TARGETS
 # The clock at 625 ps, setup +10 ps at SS and hold +6.5 ps at FF in both modes, and standard-cell
 # power on the workload at the energy per cycle of the 1.1 goal (38.0 mW at 709 ps).
 [[goal]]
