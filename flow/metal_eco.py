@@ -392,6 +392,16 @@ def cones(args):
 
     base_boundary = {}
 
+    # A register copy of the flow (NAME_copyN) holds its original's state, so its output is read
+    # as the original's net on the same pin. Taken as an input of its own, it hides the patch point
+    # of every register whose D gate reads the copy.
+    def original_net(net):
+        instance, pin = base_driver[net]
+        original = re.sub(r"(_copy\d+)+$", "", instance)
+        if original != instance and original in base and base[original][1].get(pin):
+            return base[original][1][pin]
+        return net
+
     def base_stop(net):
         source = base_driver.get(net)
         master = base[source[0]][0] if source else ""
@@ -402,7 +412,7 @@ def cones(args):
         elif net in base_inputs:
             base_boundary[net] = input_net(net)
         else:
-            base_boundary[net] = net
+            base_boundary[net] = original_net(net)
 
     kept = [register for register in changed if register not in added]
     old_roots = {register: base[register][1]["D"] for register in kept}
@@ -1043,11 +1053,20 @@ def locate(args):
         for pin, net in pins.items():
             if directions[master].get(pin) != "OUTPUT":
                 loads.setdefault(net, []).append((name, master))
+    # The flow's register copies count too, so that a new gate keeps to the copy near it and the
+    # original's fanout stays as the cloning left it.
+    register_copies = {}
+    for name, (master, pins) in base.items():
+        original = re.sub(r"(_copy\d+)+$", "", name)
+        if original != name and SEQUENTIAL.match(master):
+            register_copies.setdefault(original, []).append(pins)
     copies = {}
     for port, target in record["boundary"].items():
         if target not in driver:
             continue
-        found, frontier, seen = [], [(target, 0)], {target}
+        instance, pin = driver[target]
+        starts = [target] + [pins[pin] for pins in register_copies.get(instance, []) if pins.get(pin)]
+        found, frontier, seen = [], [(net, 0) for net in starts], set(starts)
         while frontier:
             net, parity = frontier.pop()
             if parity == 0 and driver[net][0] in components:

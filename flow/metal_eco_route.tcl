@@ -99,8 +99,14 @@ foreach {name pins} $groups {
         if {[dict exists $anchors $name] && [dict exists [dict get $anchors $name] $here]} continue
         lappend candidates [list [expr {$dx + $dy + ($length < 500 ? 1e9 : 0)}] $here]
     }
-    if {![llength $candidates] && [dict exists $last_tap $name]} {
-        # Every wire of the net is another tap's: these pins join the last one.
+    set long 0
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] < 1e9} { incr long }
+    }
+    if {!$long && [dict exists $last_tap $name]} {
+        # Every wire of 0.5 um or more is another tap's, so these pins join the last one. What
+        # is left is a via landing or a stub beside that tap's pin, where the router finds no
+        # access point.
         foreach pin $pins {
             set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
             $iterm disconnect

@@ -16,7 +16,7 @@
 -# order, so that it takes 1.3's place in the modem's floorplan. The start holds 1.3's die, core
 -# and pins, extracted by flow/outline_pins.py and checked against the sum of 1.3's extract.
 +# TRIAL ECO
-+# The trial change carried onto the spares of the 2.0 layout in build/flow/final, in metal alone.
++# The trial change on the spares of the routed layout in build/flow/final, in metal alone.
 +# The change may use M1 to M4 and the vias V1 to V3. Every cell, the clock tree and every layer
 +# above stay as they were.
  [frozen]
@@ -26,7 +26,7 @@
 +start = "build/flow/final/centaury_prs.def"
 +keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 +layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-+reason = "a metal-only change on the spares of the 2.0 layout, with the clock tree and every layer above M4 held"
++reason = "a metal-only change on the spares of the routed layout, with the clock tree and every layer above M4 held"
  
  # MODES
  [[mode]]
