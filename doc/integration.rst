@@ -61,11 +61,11 @@ if it provides lines within these tolerances.
 Clock, reset and scan
 ---------------------
 
-- ``clk`` enters on the west edge and feeds one balanced tree. The port registers at both
-  ends of the strip are clocked 2 to 6 ps before the mean register arrival at SS (west -6.1 to
-  -2.7 ps, east -5.8 to -2.4 ps; -4.7 to +3.1 ps at FF), so the port budgets hold against the
-  mean arrival. The ECO round sizes the leaf buffers of the routed tree that carry them to put
-  them there (run ``timing-03``).
+- ``clk`` enters on the west edge and feeds one balanced tree of SLVT drivers and clock gates.
+  The port registers at both ends of the strip are clocked within 10 ps of the mean register
+  arrival at SS (west -5.0 to +1.3 ps, east -9.3 to -2.6 ps; -3.5 to +3.9 ps at FF), so the
+  port budgets hold against the mean arrival. The ECO round sizes the leaf buffers that carry
+  them, where the leaf's other registers keep their setup margin (run ``clock-02``).
 - ``rst_n`` is synchronous and must be low for at least 6 cycles. A reset does not
   clear the SRAMs. ``re_tready`` rises at the latest 140 cycles after the reset ends.
 - In functional use ``scan_en`` is held low. In scan shift at 100 MHz it is high and
@@ -137,10 +137,36 @@ The modem's side of each interface must meet the same absolute delays:
 - The scan shift mode is unchanged at 100 MHz, and ``scan_en`` must change at least two
   functional periods, 1.25 ns, before a rising edge.
 
+Release 2.1: the SLVT clock tree
+--------------------------------
+
+Release 2.1 keeps the function, outline and pins of release 2.0 and runs at the same 625 ps.
+Its clock tree is new, with SLVT drivers and clock gates in fewer levels, and the 16 scan
+chains are stitched again on it with the same ports. The abstract is the same as 2.0's from
+its first line through the last pin, so 2.1 takes 2.0's place in the modem's floorplan
+unchanged. The GDS, the abstract's obstructions, the models, the netlist and the SPEF are new.
+The SDC files keep every delay and name another reference register.
+
+- Insertion delay: 228 to 271 ps at SS and 155 to 186 ps at FF in the models, without derates,
+  against 2.0's 316 to 406 ps and 186 to 232 ps. The range at SS is 44 ps wide against 90 ps,
+  so a modem that reads the ports at the model's early and late insertion now meets every
+  budget at both corners (Timing models, below).
+- Hold at the inputs: with an ideal edge at the ``clk`` pin and data that may change right at
+  it, flat timing at FF gives the RE inputs a need of 135.4 ps of hold at the pins and
+  ``res_tready`` 132.1 ps, within release 1.1's 148.6 and 153.9 ps (2.0: 160.4 and 168.9 ps by
+  the same report).
+  A modem tree balanced to the model's insertion and derated 5% early leaves the RE stream
+  1.5 ps short at FF (Hold at the inputs, below).
+- Power: 243.6 mW on the workload at TT, 43.7 mW of it in the standard cells, over the 43.1 mW
+  of the goal, and 199.9 mW in the macros. The SLVT tree draws 1.2 mW more than 2.0's.
+- Static drop: POWER_DROP_PLACEHOLDER
+- The scan shift mode is unchanged at 100 MHz, and ``scan_en`` must change at least 1.25 ns
+  before a rising edge.
+
 Spare cells and metal-only changes
 ----------------------------------
 
-The block carries 105 clusters of spare cells (``spare_NNN_*``), fixed in place. Each holds
+The block carries 107 clusters of spare cells (``spare_NNN_*``), fixed in place. Each holds
 two scan flops on the clock tree and in the scan chains, NAND2, NOR2 and inverters (two
 each), AOI21, OAI21, AO22, XOR2, XNOR2 and a buffer in SLVT, and a tie-high and a tie-low
 cell that hold the spares' inputs. Every cell of the core has a free spare of each kind
@@ -153,7 +179,7 @@ routed layout, with ``ECO_BASE``, ``ECO_NETLIST`` (the changed RTL synthesized),
 ``ECO_REGISTERS`` (the registers whose next state it alters or adds) and ``ECO_DIR``.
 ``make eco_trial`` carries the trial change of ``eco/trial`` through it onto the routed layout
 in ``build/flow/final`` and judges the result with sign-off's ``frozen``, ``equiv`` and
-``routing`` (run ``eco-04``, on a 2.0 layout of the same flow before its last port changes).
+``routing`` (run ``eco-05``, on a 2.0 layout of the same flow before its last port changes).
 
 - A new register takes its whole cone, and a changed register a patch. A cone stops at the
   base's registers and ports, and at the D pin of an unchanged register or the enable of a
@@ -172,7 +198,7 @@ in ``build/flow/final`` and judges the result with sign-off's ``frozen``, ``equi
   nearest wire of its net of 0.5 um or more on M2 to M4, with the shorter wires that meet it,
   so that it may leave from a stub above a driver's pin; a net's new pins more than 15 um
   apart get a tap each. The new wires are routed in a copy of the layout where every other
-  wire is fixed, at each layer's own spacing (run ``eco-04``). M5 to M9 and every cell,
+  wire is fixed, at each layer's own spacing (run ``eco-05``). M5 to M9 and every cell,
   filler and clock wire stay as released.
 - It reads every marker of its scratch routing and stops on any that is not a tap against
   its own net. That is a marker whose nets are one tapped net and its tap, lying on the
@@ -198,8 +224,8 @@ with ``[frozen]`` against the base's DEF (``signoff/centaury_prs.toml``).
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the signed-off routed
-database in ``build/flow/final`` (the layout built on ``1ca061c``) and its extracted
+``make views`` writes the hand-off views into ``build/views`` from the routed database in
+``build/flow/final`` (release 2.1's layout, built on ``212317e``) and its extracted
 parasitics. It runs ``make reports`` first, so the two routed-database reports always come
 from the same database as the views.
 
@@ -311,8 +337,8 @@ slack under the SDC's uncertainty and derates.
 The models' setup and hold checks carry the block's 5% derates and leave out the clock
 uncertainty. The clock-to-output arcs and the clock tree insertion on ``clk`` are written
 without derates, so the modem must derate the model's cell delays as it derates its own
-cells. Under the derate the block's registers see the edge between 300 and 426 ps after the
-pin at SS (177 and 243 ps at FF). Release 2.0's figures (run ``views-05``):
+cells. Under the derate the block's registers see the edge between 216 and 285 ps after the
+pin at SS (148 and 195 ps at FF). Release 2.1's figures (run ``views-06``):
 
 .. list-table::
    :header-rows: 1
@@ -321,30 +347,30 @@ pin at SS (177 and 243 ps at FF). Release 2.0's figures (run ``views-05``):
      - SS
      - FF
    * - Clock tree insertion, min to max, without derates
-     - 316 to 406 ps
-     - 186 to 232 ps
+     - 228 to 271 ps
+     - 155 to 186 ps
    * - ``clk`` to ``res_tvalid``
-     - 447 ps
-     - 264 ps
+     - 374 ps
+     - 235 ps
    * - ``clk`` to ``re_tready``
-     - 513 ps
-     - 289 ps
+     - 411 ps
+     - 263 ps
    * - Hold at ``re_tvalid``
-     - 233 ps
-     - 148 ps
+     - 153 ps
+     - 120 ps
    * - Minimum period in the view
-     - 616.0 ps
-     - 401.0 ps
+     - 616.9 ps
+     - 413.1 ps
 
-The insertion is about 20 ps above release 1.3's (297 to 364 ps at SS), since the tree of the
-625 ps layout has more leaf buffers (1,096 against 981) and the ECO round sized the leaves of
-the port registers. The spread from min to max is the block's whole register arrival under
-its own tree, so a modem that takes the model's early and late insertion as the range of the
-block's registers reads each port budget against the edge of that range, not against the
-mean that the budgets count from. Read so, ``res_tready`` misses setup at the pin by 27.5 ps
-and the result stream misses hold by 12.7 ps at SS (1.9 ps at FF), while flat timing of the
-netlist and SPEF against the mean arrival meets every budget at both corners (run
-``views-05``). The modem should time these ports against the mean insertion, or flat.
+The insertion is 88 to 134 ps below release 2.0's at SS, because the SLVT drivers and gates
+reach the registers in fewer and faster levels (plan, Clock distribution). The spread from min
+to max is the block's whole register arrival under its own tree, so a modem that takes the
+model's early and late insertion as the range of the block's registers reads each port budget
+against the edge of that range, not against the mean that the budgets count from. With 2.1's
+range of 44 ps at SS (2.0: 90 ps) every budget is met on that reading at both corners. The
+least margins are the result stream's setup at SS (+19.9 ps) and the RE stream's hold at FF
+(+6.3 ps). Flat timing of the netlist and SPEF against the mean arrival meets every budget too
+(run ``views-06``), so the modem may time the ports either way, with the hold advance below.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
@@ -361,22 +387,23 @@ a register on every stream pin, and derated every cell of the top, the models in
      - Least advance of the pin, SS
      - Least advance of the pin, FF
    * - RE stream
-     - 279 ps
-     - 170 ps
+     - 204 ps
+     - 149 ps
    * - ``res_tready``
-     - 279 ps
-     - 172 ps
+     - 186 ps
+     - 136 ps
 
 The advance is how far the edge at the ``clk`` pin must come ahead of the early edge at the
 modem's registers when the data may change right at that edge, as the specification's
 minimum input delay of 0 allows. The figures assume an ideal ``clk`` edge and the data edges
 of an x1 register. A modem tree balanced to the model's insertion gives an advance of at
-least 300 ps at SS and 177 ps at FF under a 5% early derate, which covers the RE stream by 21
-and 6 ps and ``res_tready`` by 21 and 5 ps. By flat timing with an ideal edge at the pin, the
-RE inputs need 160.4 ps of hold at the pins at FF and ``res_tready`` 169.3 ps, against 148.6
-and 153.9 ps in release 1.1: the inputs' padding for hold at 625 ps had to give way to their
-setup (run ``timing-03``). A modem that clocks the pin later than its balanced tree must add
-the difference as delay on each of these inputs.
+least 216 ps at SS and 148 ps at FF under a 5% early derate. That covers the RE stream by 13 ps
+at SS and ``res_tready`` by 30 and 12 ps, but leaves the RE stream 1.5 ps short at FF. The
+modem must therefore hold the RE inputs at least 2 ps longer at FF than its balanced tree
+gives, or clock the pin that much earlier. By flat timing with an ideal edge at the pin, the
+RE inputs need 135.4 ps of hold at the pins at FF and ``res_tready`` 132.1 ps, within the
+148.6 and 153.9 ps of release 1.1 (``make input_hold_report``). A modem that clocks the pin
+later than its balanced tree must add the difference as delay on each of these inputs.
 
 The models were timed against flat timing of the netlist and SPEF with the same clock edge,
 data edges and launch edge at the pins, and every input agreed within 0.1 ps in setup and

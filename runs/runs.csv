@@ -35,3 +35,4 @@ flow-2.0-h,ed76bc0,final,-6.6,-12.7,4.4,,0,19450,86113
 flow-2.0-u,9b479c0,final,9.0,0.0,8.5,,0,19406,84880
 signoff-07,1f031b4,final,11.5,0.0,9.5,,0,27660,84876
 release-2.0,1ca061c,final,11.5,0.0,9.5,,0,27660,84876
+flow-2.1-16,212317e,final,8.1,0.0,10.4,,0,19023,76951
