@@ -159,7 +159,8 @@ The SDC files keep every delay and name another reference register.
   1.5 ps short at FF (Hold at the inputs, below).
 - Power: 243.6 mW on the workload at TT, 43.7 mW of it in the standard cells, over the 43.1 mW
   of the goal, and 199.9 mW in the macros. The SLVT tree draws 1.2 mW more than 2.0's.
-- Static drop: POWER_DROP_PLACEHOLDER
+- Static drop: 2.39% on VDD and 2.36% on VSS by sign-off (``signoff-08``), bounded at 625 ps
+  with the fixed macro figures by 2.60% and 2.57% (``make ir_bound``).
 - The scan shift mode is unchanged at 100 MHz, and ``scan_en`` must change at least 1.25 ns
   before a rising edge.
 
@@ -179,7 +180,7 @@ routed layout, with ``ECO_BASE``, ``ECO_NETLIST`` (the changed RTL synthesized),
 ``ECO_REGISTERS`` (the registers whose next state it alters or adds) and ``ECO_DIR``.
 ``make eco_trial`` carries the trial change of ``eco/trial`` through it onto the routed layout
 in ``build/flow/final`` and judges the result with sign-off's ``frozen``, ``equiv`` and
-``routing`` (run ``eco-05``, on a 2.0 layout of the same flow before its last port changes).
+``routing`` (run ``eco-05``, on the 2.1 layout).
 
 - A new register takes its whole cone, and a changed register a patch. A cone stops at the
   base's registers and ports, and at the D pin of an unchanged register or the enable of a
