@@ -8,9 +8,11 @@ combines the slot's comb-staggered symbols per subcarrier, turns each slot into 
 a 256-bin window for each of eight TRPs. On request it reports the first bin above a
 noise-derived threshold, its neighbours, the peak and the noise floor on a second
 AXI4-Stream, and since release 1.3 whether the TRP's context changed during the
-measurement. It is one flat ASAP7 hard macro with one clock and 20 SRAM macros. Release 2.0
-runs it at 1.6 GHz (625 ps), laid out anew in release 1.3's outline and pins; releases 1.0 to
-1.3 ran at 1.41 GHz (709 ps).
+measurement. It is one flat ASAP7 hard macro with one clock and 20 SRAM macros. Release 2.1
+runs it at 1.6 GHz (625 ps) in release 1.3's outline and pins, with a clock tree laid out for
+the strip and scan chains stitched on it; release 2.0 was the first at 625 ps, and releases
+1.0 to 1.3 ran at 1.41 GHz (709 ps). Release 2.1 is **not signed off**: its standard-cell power
+is over the goal (State, below). Release 2.0 is the last release that is signed off.
 
 ![Layout](doc/layout.png)
 
@@ -21,41 +23,84 @@ strap is a supply pin, and the marks on the west and east edges are the signal p
 
 ## Targets and results
 
-Release 2.0 is the 1.6 GHz grade: the function of release 1.3, laid out on all layers at
-625 ps in 1.3's outline, with every pin in 1.3's place and order. Figures come from the
-release run `release-2.0`: `make release` on a clean checkout of commit `1ca061c` with `build/`
-empty, which built the same layout as the recorded run `signoff-07` (whose figures
-`runs/signoff.csv` holds) and ended in **SIGNOFF PASS** with the release bars; and from the
-project's own checks on the same layout. Timing through the SRAMs rests on their typical-only
-views and is an estimate, and so are power and IR drop.
+Release 2.1 keeps release 2.0's function (one RTL attribute aside), outline, pins and port
+budgets, and replaces its clock tree: SLVT drivers and clock gates in fewer levels, leaves of
+up to 30 pins, SRAM clock buffers sized for their pins, scan chains stitched again leaf by
+leaf on the built tree, and an ECO round that takes out the hold buffers that the new tree and
+chains no longer need (`doc/plan.rst`, Clock distribution; run `clock-02`). Figures come from
+the whole sign-off run `signoff-08` with `--record` on commit `212317e` (layout DEF
+`d76ee22d`), which ended in **SIGNOFF OPEN** with the power goal as its one open item
+(`signoff/pending`), and from the project's own checks on the same layout. Timing through the
+SRAMs rests on their typical-only views and is an estimate, and so are power and IR drop.
 
 The bar column gives the value that each figure was checked against, and by what.
 
 | Target | Bar checked | Measured | Checked by |
 |---|---|---|---|
 | Clock | 625 ps (goal), the limits' 709 ps at most | 625 ps | sign-off `goals`, `sdc` |
-| Setup, SS, 20 ps uncertainty and 5% OCV | slack at least 0; goal +10 ps | +11.5 ps (res_tready to the result registers) | sign-off `slack`, `goals` |
-| Hold, FF, 10 ps uncertainty | slack at least 0; goal +6.5 ps | +9.5 ps | sign-off `slack`, `goals` |
-| Scan shift mode, 10 ns | slack at least 0 | setup +5.68 ns, hold +9.5 ps | sign-off `slack` |
-| Standard-cell power on the workload | goal 43.1 mW (1.1's goal of 38.0 mW at 709 ps, per cycle) | 42.79 mW | sign-off `power`, `goals` |
+| Setup, SS, 20 ps uncertainty and 5% OCV | slack at least 0; goal +10 ps | +14.4 ps (accumulator register into an SRAM's write data) | sign-off `slack`, `goals` |
+| Hold, FF, 10 ps uncertainty | slack at least 0; goal +6.5 ps | +9.2 ps | sign-off `slack`, `goals` |
+| Scan shift mode, 10 ns | slack at least 0 | setup +5.73 ns, hold +9.2 ps | sign-off `slack` |
+| Standard-cell power on the workload | goal 43.1 mW (1.1's goal of 38.0 mW at 709 ps, per cycle) | **open**: 43.69 mW (`signoff/pending`) | sign-off `power`, `goals` |
+| Clock arrival at SS, all clock pins | mean 30 ps, latest 40 ps below 2.0's; spread no larger | mean 261.5 ps (-91.3), latest 279.3 ps (-134.7), spread 34.3 ps (2.0: 79.2) | `make clock_report` |
+| Hold buffers | 2.0's 7,428 less its 5,103 on scan hops across leaves | 1,757 | `make hold_buffers_report` |
 | Port budgets | the specification's delays in ps, no easier | held | sign-off `sdc` |
-| Port-register skew | 10 ps from the mean register arrival at SS (own); sign-off's limit | -6.1 to -2.4 ps (own, SS); 9.3 ps (sign-off, SS, at most 31.25 ps) | `make clock_report`; sign-off `clocks` |
-| RE inputs' hold at the pins, FF | at most 148.6 ps (1.1, run `timing-01`) | **open**: 160.4 ps (`signoff/pending`, run `timing-03`) | `make input_hold_report` |
-| SLVT share | at most 35% of logic cells | 14.9%, spares in | `make vt_report` |
+| Port-register skew | 10 ps from the mean register arrival at SS (own); sign-off's limit | -9.3 to +1.3 ps (own, SS); 8.5 ps (sign-off, SS, at most 31.25 ps) | `make clock_report`; sign-off `clocks` |
+| Hold at the pins, FF | RE inputs at most 148.6 ps, `res_tready` at most 153.9 ps (1.1, run `timing-01`) | 135.4 ps, 132.1 ps | `make input_hold_report` |
+| SLVT share | at most 35% of logic cells | 15.5%, spares and clock tree in | `make vt_report` |
 | Outline and pins | 1.3's die, core, pins and pin order | the same: the extract of outline and pins matches 1.3's sum; sign-off `frozen` 4 of 4 kept | `make frozen_start`; sign-off `frozen`, `goals` |
-| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +9.0 ps by the flow's extraction | `make latency_report` |
+| Fixed-latency path | at most 36 stages beyond storage, equal to the model | 32, equal to the model; worst stage +8.1 ps by the flow's extraction | `make latency_report` |
 | Control-register fanout | at most 24 loads | 24 | `make fanout_report` |
 | Sustained rate | 512 cycles a profile, 0 stall cycles | 512 cycles, 0 stall cycles | bench `workload`, sign-off `goals` |
-| Static IR drop | 3% per rail, also with the fixed macro figures at 625 ps | VDD 2.39% (16.7 mV), VSS 2.36% (16.6 mV); bounded at 625 ps by 2.60% and 2.57% | sign-off `ir`; `make ir_bound` |
-| Size | about 82,000 placed cells; synthesized cells at most 164,000 | 66,872 by sign-off's count of the 2.0 netlist (buffers and ties aside); 84,876 placed logic cells, of which 63,473 from synthesis, 8,988 repair, 7,428 hold buffers, 1,921 register copies, 1,096 clock tree buffers, 151 port buffers, 107 clock gates and 1,712 spare and tie cells | sign-off `size`, `placement`; `make vt_report` |
-| Router violations, DRC, LVS, parasitics | none; DRC on draws that reach the die's windows | 0, pass, pass, pass; DRC on the default draw and six seeds, which reach 217 of the 297 windows (`runs/release-2.0.rst`) | sign-off `routing`, `drc`, `lvs`, `parasitics` |
+| Static IR drop | 3% per rail, also with the fixed macro figures at 625 ps | VDD 2.39% (16.7 mV), VSS 2.36% (16.5 mV); bounded at 625 ps by 2.60% and 2.57% | sign-off `ir`; `make ir_bound` |
+| Size | about 82,000 placed cells; synthesized cells at most 164,000 | 66,805 by sign-off's count of the 2.1 netlist (buffers and ties aside); 76,951 placed logic cells, of which 63,450 from synthesis, 6,902 repair, 1,757 hold buffers, 1,888 register copies, 983 clock tree buffers, 152 port buffers, 107 clock gates and 1,712 spare and tie cells | sign-off `size`, `placement`; `make vt_report` |
+| Router violations, DRC, LVS, parasitics | none; DRC on draws that reach the die's windows | 0, pass, pass, pass; DRC_CELL | sign-off `routing`, `drc`, `lvs`, `parasitics` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off `coverage` |
 | Mutants | 28 of 30 and 20 of 20 caught | 28 of 30 and 20 of 20; mutants 6 and 15 survive, both argued in `tb/README.rst` | sign-off `mutants` |
 | Equivalence, gate-level simulation | proved equal; every run passes | pass | sign-off `equiv`, `rtl`, `gatesim`; `make equiv` |
-| Reset, clock gates and scan | no unknown control output after 6 edges; no gated edge while any of the 107 gates is closed; every chain shifts | pass | `make reset_x reset_random scan_shift` |
-| Own checks as planted faults | each fails on its bad input | 15 of 15 in the release run, the 6 marked for a release among them | sign-off `faults` |
+| Reset, clock gates and scan | no unknown control output after 6 edges; no gated edge while any of the 107 gates is closed; every chain shifts | pass; 16 chains, the longest 894 flops (2.0: 971) | `make reset_x reset_random scan_shift` |
+| Own checks as planted faults | each fails on its bad input | 10 of 10 in `signoff-08` | sign-off `faults` |
 
-Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 242.7 mW, 199.9 mW of it in the macros.
+Die 329.40 x 83.97 um (27,659.7 um2). Power on the workload is 243.6 mW, 199.9 mW of it in the macros.
+
+### Release 2.0 against 2.1
+
+Release 2.0's figures come from its release run and, where the project's own report gives
+them, from the same report on 2.0's routed database (`1ca061c`, kept from that run); 2.1's
+from `signoff-08` and the same reports on its routed database. Arrivals are the clock
+report's rising edge at every register and SRAM clock pin, midway between early and late, on
+the flow's own extraction.
+
+| Figure | 2.0 (`1ca061c`) | 2.1 (`212317e`) |
+|---|---|---|
+| Clock arrival at SS, all clock pins: mean, latest, spread | 352.8, 414.0, 79.2 ps | 261.5, 279.3, 34.3 ps (bars: 322.8, 374.0, 79.2 ps) |
+| Clock arrival at FF: mean, latest, spread | 206.6, 235.5, 39.5 ps | 173.2, 189.0, 24.6 ps |
+| Port registers against the mean at SS (own) | -6.1 to -2.4 ps | -9.3 to +1.3 ps |
+| Clock tree: buffers, gates | 1,096 LVT, 107 RVT | 983 SLVT, 107 SLVT |
+| Clock tree power by sign-off: buffers, gates, all (internal of all) | 7.72, 0.09, 7.81 mW (2.76) | 8.88, 0.14, 9.02 mW (3.82) |
+| Hold buffers: scan hops within a leaf, across leaves, into gated registers, other logic, ports | 49, 5,103, 258, 1,884, 134 | 185, 161, 22, 1,317, 72 |
+| Hold buffers, all | 7,428 | 1,757 (bar: 2,325) |
+| Scan chains: hops within one leaf, longest chain | not counted, 971 flops | 95%, 894 flops |
+| Clock inverters in data paths | 1 (`CKINVDCx14`) | 0 |
+| Standard-cell power on the workload, TT | 42.79 mW | 43.69 mW (goal 43.1 mW: **open**) |
+| of these clock tree, registers, logic | 7.81, 20.29, 14.70 mW | 9.02, 20.49, 14.18 mW |
+| Standard-cell energy per profile (512 cycles) | 13.69 nJ | 13.98 nJ |
+| Standard-cell leakage at SS | 1.04 mW | 1.14 mW |
+| Setup at SS, hold at FF | +11.5 ps, +9.5 ps | +14.4 ps, +9.2 ps |
+| Hold needed at the pins at FF: RE inputs, `res_tready` | 160.4 ps, 168.9 ps | 135.4 ps, 132.1 ps (bars: 148.6, 153.9 ps) |
+| SLVT share of logic cells | 14.9% | 15.5% |
+| Placed logic cells | 84,876 | 76,951 |
+| of these from synthesis, as resized | 63,473 | 63,450 |
+| repair buffers and rebuilt logic | 8,988 | 6,902 |
+| register copies (with their inverters) | 1,921 | 1,888 |
+| port buffers, spare and tie cells | 151, 1,712 | 152, 1,712 |
+| Cell area | 12,462 um2 | 12,079 um2 |
+
+The hold buffers count by what each pads, by the worst hold path through it at FF with
+`scan_en` free (`make hold_buffers_report`, run `clock-01` for 2.0). 2.1's bar is 2.0's count
+less the 5,103 on scan hops across leaves. The clock tree's power by level is sign-off's
+instance power read by `make tree_report`. Leakage at SS is the timer's on each layout's own
+extraction with the kit's SS libraries.
 
 ### Release 1.3 against 2.0
 
@@ -139,12 +184,24 @@ has the breakdown of 1.0 that chose them.
 
 ## State
 
-Release 2.0 (`1ca061c`) is **signed off**: the 1.6 GHz grade of release 1.3's function, laid
-out anew at 625 ps in 1.3's outline with every pin in 1.3's place (`flow/pins_1.3.tcl`, written
-from 1.3's DEF by `flow/pin_table.py`), judged by sign-off's `[frozen]` against an extract of
-1.3's outline and pins whose sum `signoff/outline_pins_1.3.sha256` holds (`make frozen_start`,
-planted fault `frozen_pin_moved`). Release 1.3 stays buildable from its commit `25ac68e`; its
-metal-only build on 1.2's base has left this checkout.
+Release 2.1 (`212317e`) is delivered but **not signed off**. Its whole sign-off run
+`signoff-08` ended in SIGNOFF OPEN: every check and planted fault passed but the power goal,
+which stands in `signoff/pending` at 43.69 mW against 43.1 mW. The SLVT drivers and gates of
+the new tree draw 1.2 mW more than 2.0's LVT tree, and the 5,700 hold buffers that the tree and
+the chains made needless give back 0.5 mW. Three attempts to give the rest back, LVT leaves
+where their registers kept the margin with leaves of 40 pins (43.14 mW, setup +8.9 ps), LVT on
+every leaf (setup -2.9 ps in the flow) and SRAM clock buffers sized to their leaves (hold
+-10.3 ps in the flow), each missed another goal (run `clock-02`). An LVT tree would put the RE
+inputs' hold at the pins over its bar. Release 2.0 (`1ca061c`) stays the last signed-off
+release, and 2.1's views are delivered beside it for a modem that takes its clock figures.
+
+Every other bar of 2.1 is met: the clock arrives 91 ps earlier on average at SS and 135 ps
+earlier at the latest pin, with less than half of 2.0's spread; the RE inputs' and
+`res_tready`'s hold at the pins is within release 1.1's bars, which closes the open item of
+2.0; the hold buffers fell from 7,428 to 1,757; and setup and hold hold their goals. The
+outline and every pin are 2.0's (and 1.3's), judged by `[frozen]` against the extract whose sum
+`signoff/outline_pins_1.3.sha256` holds, and the 107 spare clusters sit at 2.0's places
+(`flow/spares_2.0.tcl`, written from 2.0's DEF by `flow/spare_table.py`).
 
 The outline stayed frozen: die 329.40 x 83.97 um (27,659.7 um2), core 327.24 x 81.81 um, set in
 `flow/settings.tcl`, held by the floorplan check and bounded by the locked limits. There is one
@@ -152,38 +209,40 @@ level, so flat timing across a hierarchy does not apply.
 
 Closed: the specification and review tables, the reference model and cases, the RTL at
 full size with two lanes and 107 clock gates, the testbench with coverage and mutants in CI,
-constraints by mode, the flow from synthesis to GDS at 625 ps with scan, clock tree, routing, a
-flavour recovery stage and an ECO stage that places the port registers on the tree, 105
-clusters of spare cells, the metal-only ECO stage run on the 2.0 layout with the trial change
-(`make eco_trial`, run `eco-04`), the power grid for the 3% drop at 625 ps, the hand-off views
-of 2.0 read back, and the project's own checks (four-state and random-start reset with the
-clock gate check on every gate, scan shift with the `scan_en` timing rule, latency, fanout,
-clock, Vt, floorplan and input hold reports, the drop bound, the frozen outline and pins, the
-flow gate with both sign-off modes, the report changes against 1.2, and the readout hazard
-assertion), each planted as a sign-off fault where it can fail on its own.
+constraints by mode, the flow from synthesis to GDS at 625 ps with scan, a clock tree of SLVT
+drivers and chains stitched on it, routing, a flavour recovery stage and an ECO stage that
+places the port registers on the tree and removes needless hold buffers, 107 clusters of
+spare cells, the metal-only ECO stage run on the 2.1 layout with the trial change (`make
+eco_trial`, run `eco-05`), the power grid for the 3% drop at 625 ps, the hand-off views of 2.1
+read back (run `views-06`), and the project's own checks (four-state and random-start reset
+with the clock gate check on every gate, scan shift with the `scan_en` timing rule, latency,
+fanout, clock, Vt, floorplan, input hold, clock tree, hold buffer and clock path reports, the
+drop bound, the frozen outline and pins, the flow gate with both sign-off modes, the report
+changes against 1.2, and the readout hazard assertion), each planted as a sign-off fault
+where it can fail on its own.
 
-Open: the RE inputs' hold at the pins (`signoff/pending`, key `input_hold`): 160.4 ps at FF against
-1.1's 148.6 ps. Three attempts, a hold target in the flow's constraints, padding in the ECO
-round and an earlier clock at the west registers, each lowered it only at the cost of the
-inputs' setup at 625 ps (run `timing-03`). Its planted fault waits until the bar closes.
+Open: the standard-cell power goal of 43.1 mW (`signoff/pending`), at 43.69 mW, as above.
 
 Known weaknesses:
 
-- Setup at 625 ps is held by the flow alone, with 32 stages on the fixed-latency path. At sign-off 323 endpoints lie within 10 ps above the goal, 155 of them twiddle products (run `timing-04`).
-  On the worst 100 endpoints sign-off's extraction reads 1.7 to 6.4 ps more slack than the
-  flow's own, which set the flow's 10 ps margin (run `timing-02`); on the RE inputs it reads
-  about 6 ps less, because sign-off takes another register near the mean as the inputs'
-  reference.
-- The flow's setup repair holds `scan_en` low, so a scan input is unobservable to it. Its
-  rebuffering then put clock inverters (`CKINVDCx20`) into scan hops, which the floorplan
-  check and the scan chain tracer now follow as inverters; they had read 519 flops as
-  unchained.
-- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um a draw. The default draw and seeds 43, 41, 44, 14, 50 and 22 reach 217 windows; 52 more are reached only by other probed seeds, which were not run, and 28 by none of the 39 draws probed (`runs/release-2.0.rst` lists both). No whole-die DRC was run.
-- The views were read back in a small top of the project's, not in the modem. Read through the
-  models with the top's registers at the model's early and late insertion, `res_tready` misses
-  setup at the pin by 27.5 ps and the result stream misses hold by 12.7 ps at SS (1.9 ps at FF),
-  because that range is the block's whole register spread under its derate; flat timing
-  against the mean arrival meets every budget (run `views-05`, `doc/integration.rst`).
+- Setup at 625 ps is held by the flow alone, with 32 stages on the fixed-latency path, and the
+  flow's result moves by up to 10 ps between runs that differ in a setting (run `clock-02`, 16
+  runs). On 2.1's tree sign-off reads setup 5 to 6 ps over the flow's own extraction and hold
+  up to 2.1 ps under it, which set the ECO round's 11 ps hold margin (run `clock-02`).
+- The result stream's next-word candidates are kept nets in the RTL (`prs_egress.sv`), so that
+  `res_tready` selects between them in one mux level; synthesis had folded the select into
+  three-stack gates that cost its port path 30 ps.
+- The flow's setup repair holds `scan_en` low, so a scan input is unobservable to it. In 2.0
+  its rebuffering put a clock inverter (`CKINVDCx14`) into a scan hop; clock inverters are now
+  kept out of data repair, and 2.1 has none in data paths. `BUFx12f` in SLVT, a kind the tree
+  uses, also serves two data nets as an ordinary buffer.
+- DRC_LINE
+- The views were read back in a small top of the project's, not in the modem. On 2.1's
+  narrower insertion range every port budget is met at both corners when read through the
+  models with the top's registers at the model's early and late insertion (2.0: `res_tready`
+  -27.5 ps), but a modem tree balanced to the model's insertion and derated 5% early leaves the
+  RE inputs 1.5 ps short of hold at FF, so the modem must hold them 2 ps longer or clock the
+  pin earlier (run `views-06`, `doc/integration.rst`).
 - The layout and sign-off use a copy of the kit's `fakeregfile_128x64` abstract whose
   M4 supply bars start 0.096 um from the signal pin edge in place of 0.048 um, because
   the kit's bars are closer to the pins than M4 spacing allows (run `route-01`). Every
@@ -191,7 +250,7 @@ Known weaknesses:
   supply metal as far from the pins (`doc/integration.rst`, Views).
 - The macros have typical-only views and no layout, so timing through their pins,
   power and IR drop are estimates, and the GDS holds them as black boxes.
-- Two mutants of the sign-off draw survive (`signoff-07`): counter 1's shortened `active`
+- Two mutants of the sign-off draw survive (`signoff-08`): counter 1's shortened `active`
   flag and the detector's busy held at 0 in the readout wait, both argued in `tb/README.rst`. Mutant 31 (bit 7 of a TRP's profile count stuck at 0) is
   caught by the case `count`, which takes a count through 127, 128, 255 and 256 but not to
   the end of its range at 65,535, which would take about 400 s of simulation against the
@@ -206,7 +265,8 @@ Known weaknesses:
   gate-level simulation from random and all-ones starts.
 - The flow's two-cycle multicycle on `scan_en` rests on a bench assertion that holds
   the stimulus to the tester rule, not on the tester itself.
-- The flow's power estimate read 2 to 5% above sign-off's on 1.0 and 1.1; it was not run on 2.0.
+- The flow's power estimate reads 4.6% above sign-off's: 44.82 against 42.79 mW on 2.0's
+  layout and 45.69 against 43.69 mW on 2.1's (`make power_estimate`, run `clock-02`).
 - The metal-only ECO stage's new wires couple into base nets with little slack. They are
   routed at each layer's own spacing, so most of their M3 and M4 runs lie one pitch from
   another wire, and in 1.3 two spare flops' scan nets, routed again whole, ran beside the
@@ -230,9 +290,10 @@ Known weaknesses:
 | 1.2 | `6e85e29` | the same views from the 1.2 layout with 105 clusters of spare cells (1,680 cells, 0.37 mW), and the metal-only ECO stage (`make metal_eco`) tried on a trial change; standard cells 36.08 mW, setup +16.8 ps, hold +7.6 ps |
 | 1.3 | `25ac68e` | the same views from the 1.3 layout: the `reconfigured` flag (report word 0, bit 5) in metal alone on 1.2's base layers, on 11 spare flops and 68 spare gates, masks M1 (via landings) to M4 and V1 to V3 changed; setup +14.9 ps, hold +7.6 ps, standard cells 36.09 mW; the LEF differs from 1.2's only in M3 and M4 obstructions (run `views-04`), and the integration notes gain the flag and the masks |
 | 2.0 | `1ca061c` | the 1.6 GHz grade: release 1.3's function laid out anew at 625 ps in 1.3's outline, with every pin in 1.3's place and order (LEF pins equal to 1.3's, run `views-05`); setup +11.5 ps, hold +9.5 ps, standard cells 42.79 mW, SLVT 14.9%, Liberty minimum period 616.0 ps at SS; the RE inputs' hold at the pins open at 160.4 ps |
+| 2.1 | `212317e` | **not signed off** (power goal open at 43.69 mW against 43.1 mW): release 2.0's function, outline and pins with a clock tree of SLVT drivers and gates, chains stitched on it and 1,757 hold buffers in place of 7,428; clock 91 ps earlier at SS, hold at the pins within 1.1's bars, setup +14.4 ps, hold +9.2 ps; LEF pins equal to 2.0's (run `views-06`), Liberty minimum period 616.9 ps at SS |
 
 Every release rests on estimates wherever the SRAMs take part: timing through their pins,
-power and the static drop. Releases 1.0 to 2.0 stay buildable from their commits.
+power and the static drop. Releases 1.0 to 2.1 stay buildable from their commits.
 
 ## Layout of the repository
 
@@ -265,7 +326,11 @@ hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes
 the latency and fanout reports) to `build/views/`, and `make views_read` reads them
 back once in a small top and in KLayout. `make power_estimate` runs the workload on the
 final netlist (`POWER_STAGE=cts` on the clock tree stage's) and reports the standard cells'
-power at TT and their leakage at SS. `make metal_eco ECO_BASE=... ECO_NETLIST=... ECO_REGISTERS=...
+power at TT and their leakage at SS. `make tree_report`, `hold_buffers_report` and
+`clock_paths_report` read the clock tree by level (with sign-off's instance power given as
+`POWER_INSTANCES`), the hold buffers by what they pad and the clock paths of the worst
+endpoints, and `make stage_reports STAGE=4_cts` runs the clock and input hold reports on a
+stage's database with parasitics estimated from placement. `make metal_eco ECO_BASE=... ECO_NETLIST=... ECO_REGISTERS=...
 ECO_DIR=...` maps a changed netlist onto the spares of another layout, and `make eco_trial`
 carries the trial change of `eco/trial` onto the routed layout in `build/flow/final` and runs
 sign-off's `frozen`, `equiv` and `routing` on the result.
