@@ -19,10 +19,8 @@ each. The third run is the one kept, on ``212317e`` with those fixes.
 Cause
 -----
 
-The first run stopped in the stage's routing::
-
-    [ERROR DRT-0073] No access point for PIN/eco_anchor_2. 1 pins have none. Fixed metal, fill, blockages, neighbours or the die's edge shut them in.
-    Error: metal_eco_route.tcl, 188 DRT-0073
+The first run stopped in the stage's routing (``flow/metal_eco_route.tcl``), where the router
+found no access point for the pin ``eco_anchor_2``.
 
 Net ``_004302_`` (``ro_factor[1]``) gained pins at ``spare_067`` and ``spare_071``, about 18 um
 apart, so each group got a tap of its own. The first tap took the net's only wire of 0.5 um or
