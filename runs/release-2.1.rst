@@ -33,24 +33,23 @@ DRC windows
 -----------
 
 Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um a draw. The default draw
-and 80 seeds (1 to 80) were probed on this layout: together they reach 287 windows, and 25 of
-the draws (the default draw and seeds 76, 13, 73, 78, 47, 63, 8, 29, 74, 17, 33, 70, 2, 6, 14,
-28, 39, 60, 65, 79, 1, 4, 42, 54 and 69, picked greedily) reach all of those. At about 20 min a
-run, three were run whole in the time left, each with its own ``--out``: the default draw (in
-``signoff-08`` and again alone), seed 76 and seed 13, all PASS. Together they reach
-149 of the 297 windows. ``flow/drc_windows.py --union`` over the three folders lists the 148
-windows they did not reach, which is 297 less 149::
+and 80 seeds (1 to 80) were probed on this layout: together they reach 287 windows. A greedy
+pick of 25 draws reaches all of those (the default draw and seeds 76, 13, 73, 78, 47, 63, 8,
+29, 74, 17, 33, 70, 2, 6, 14, 28, 39, 60, 65, 79, 1, 4, 42, 54 and 69), and an exhaustive search
+over the same probes finds 23 that do and no 22. At about 20 min a run, four were run whole in
+the time left, each with its own ``--out``: the default draw (in ``signoff-08`` and again
+alone) and seeds 76, 13 and 73, all PASS. Together they reach 179 of the 297 windows.
+``flow/drc_windows.py --union`` over the four folders lists the 118 windows they did not
+reach, which is 297 less 179::
 
-    0/1, 0/4, 0/6, 0/7, 1/8, 2/1, 2/3, 2/6, 2/8, 3/0, 3/2, 3/3, 3/5, 3/6, 3/7, 3/8, 4/0, 4/3,
-    4/6, 4/7, 4/8, 5/1, 5/8, 6/0, 6/3, 6/4, 6/8, 7/0, 7/3, 7/6, 7/7, 8/0, 8/2, 8/3, 8/5, 8/6,
-    8/7, 8/8, 9/0, 9/1, 9/2, 9/3, 9/7, 9/8, 10/0, 10/1, 10/3, 10/4, 10/5, 10/6, 10/7, 10/8,
-    11/0, 11/1, 11/4, 11/7, 11/8, 12/0, 12/1, 12/3, 12/5, 12/6, 12/7, 12/8, 13/8, 14/0, 14/1,
-    14/2, 14/6, 14/8, 15/1, 15/2, 15/4, 15/7, 16/0, 16/1, 16/2, 16/7, 16/8, 17/2, 17/4, 17/7,
-    17/8, 18/2, 18/5, 19/5, 20/2, 20/3, 20/7, 20/8, 21/0, 22/0, 22/4, 22/5, 22/8, 23/2, 23/3,
-    23/5, 23/6, 23/7, 23/8, 24/6, 24/7, 24/8, 25/0, 25/1, 25/2, 25/3, 25/4, 25/8, 26/0, 26/1,
-    26/2, 26/5, 26/6, 27/2, 27/4, 27/5, 27/6, 27/7, 27/8, 28/0, 28/1, 28/4, 28/5, 28/6, 28/8,
-    29/0, 29/1, 29/2, 29/3, 29/4, 29/5, 29/6, 29/7, 29/8, 30/0, 30/2, 30/3, 30/4, 30/7, 31/0,
-    31/1, 31/4, 31/8, 32/0, 32/1, 32/4
+    0/1, 0/4, 0/6, 1/8, 2/1, 2/3, 2/8, 3/0, 3/2, 3/3, 3/5, 3/6, 3/7, 3/8, 4/3, 4/6, 4/7, 4/8,
+    5/8, 6/0, 6/3, 6/4, 6/8, 7/0, 7/3, 7/6, 7/7, 8/0, 8/2, 8/3, 8/5, 8/6, 8/7, 8/8, 9/0, 9/1,
+    9/3, 9/7, 9/8, 10/0, 10/1, 10/3, 10/5, 10/6, 10/7, 10/8, 11/0, 11/1, 11/8, 12/0, 12/1, 12/5,
+    12/6, 12/8, 13/8, 14/0, 14/1, 14/2, 14/6, 14/8, 15/1, 15/2, 15/4, 15/7, 16/0, 16/1, 16/7,
+    16/8, 17/4, 17/8, 18/5, 19/5, 20/2, 20/8, 22/0, 22/4, 22/5, 22/8, 23/2, 23/5, 23/6, 23/7,
+    23/8, 24/6, 24/7, 24/8, 25/0, 25/1, 25/2, 25/3, 25/8, 26/0, 26/1, 26/2, 26/5, 27/4, 27/5,
+    27/6, 27/7, 27/8, 28/4, 28/5, 28/6, 28/8, 29/0, 29/1, 29/2, 29/3, 29/4, 29/8, 30/0, 30/2,
+    30/3, 31/0, 31/1, 31/8, 32/0, 32/4
 
 The same tool over the 81 probed draws (``--draws``) leaves 10 windows that no draw reached::
 
@@ -72,4 +71,4 @@ Not run
 -------
 
 - ``make release``, since the power goal is open.
-- DRC on the 22 picked seeds beyond the three run, and a whole-die DRC.
+- DRC on the 21 picked seeds beyond the four run, and a whole-die DRC.

@@ -57,7 +57,7 @@ The bar column gives the value that each figure was checked against, and by what
 | Sustained rate | 512 cycles a profile, 0 stall cycles | 512 cycles, 0 stall cycles | bench `workload`, sign-off `goals` |
 | Static IR drop | 3% per rail, also with the fixed macro figures at 625 ps | VDD 2.39% (16.7 mV), VSS 2.36% (16.5 mV); bounded at 625 ps by 2.60% and 2.57% | sign-off `ir`; `make ir_bound` |
 | Size | about 82,000 placed cells; synthesized cells at most 164,000 | 66,805 by sign-off's count of the 2.1 netlist (buffers and ties aside); 76,951 placed logic cells, of which 63,450 from synthesis, 6,902 repair, 1,757 hold buffers, 1,888 register copies, 983 clock tree buffers, 152 port buffers, 107 clock gates and 1,712 spare and tie cells | sign-off `size`, `placement`; `make vt_report` |
-| Router violations, DRC, LVS, parasitics | none; DRC on draws that reach the die's windows | 0, pass, pass, pass; DRC on the default draw and seeds 76 and 13, which reach 149 of the 297 windows (`runs/release-2.1.rst`) | sign-off `routing`, `drc`, `lvs`, `parasitics` |
+| Router violations, DRC, LVS, parasitics | none; DRC on draws that reach the die's windows | 0, pass, pass, pass; DRC on the default draw and seeds 76, 13 and 73, which reach 179 of the 297 windows (`runs/release-2.1.rst`) | sign-off `routing`, `drc`, `lvs`, `parasitics` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off `coverage` |
 | Mutants | 28 of 30 and 20 of 20 caught | 28 of 30 and 20 of 20; mutants 6 and 15 survive, both argued in `tb/README.rst` | sign-off `mutants` |
 | Equivalence, gate-level simulation | proved equal; every run passes | pass | sign-off `equiv`, `rtl`, `gatesim`; `make equiv` |
@@ -239,7 +239,7 @@ Known weaknesses:
   its rebuffering put a clock inverter (`CKINVDCx14`) into a scan hop; clock inverters are now
   kept out of data repair, and 2.1 has none in data paths. `BUFx12f` in SLVT, a kind the tree
   uses, also serves two data nets as an ordinary buffer.
-- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um a draw. On the 2.1 layout the default draw and seeds 76 and 13 reach 149 windows, all clean. The 81 draws probed reach 287, and the 22 further seeds that would run the rest were not run (about 20 min each); 10 windows are reached by none of the probed draws. `runs/release-2.1.rst` lists both from the window tool. No whole-die DRC was run.
+- Sign-off's DRC deck runs on 60 of the die's 297 windows of 10 um a draw. On the 2.1 layout the default draw and seeds 76, 13 and 73 reach 179 windows, all clean. The 81 draws probed reach 287, and the 21 further seeds of the pick that would reach the rest were not run (about 20 min each); 10 windows are reached by none of the probed draws. `runs/release-2.1.rst` lists both from the window tool. No whole-die DRC was run.
 - The views were read back in a small top of the project's, not in the modem. On 2.1's
   narrower insertion range every port budget is met at both corners when read through the
   models with the top's registers at the model's early and late insertion (2.0: `res_tready`
