@@ -80,6 +80,59 @@ global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# LEAF SIZES
+# The builder's smallest driver, BUFx8, is sized for a full leaf of 30 pins, but over two
+# fifths of the leaves hold fewer than 15 pins (345 of 792 on the 2.1 layout), and their edges
+# are sharper than the full leaves' at a cost in energy. Each leaf of registers takes the
+# smallest driver whose slowest edge at its pins stays within that of the full leaves (the mean
+# over leaves of 25 pins or more, at SS), never one larger than the builder's.
+# Left out of release 2.1 (leaf_sizing 0); run power-04 gives what it saved and cost.
+if {$leaf_sizing} {
+    set leaf_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    proc leaf_registers {inst} {
+        set pins {}
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} { return {} }
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {![string match SDF* [[$load getMaster] getName]]} { return {} }
+            lappend pins [get_pins [$load getName]/CLK]
+        }
+        return $pins
+    }
+    proc leaf_slew {pins} {
+        set worst 0
+        foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+        return $worst
+    }
+    set leaf_drivers {}
+    set full {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+        set pins [leaf_registers $inst]
+        if {![llength $pins]} continue
+        lappend leaf_drivers [list $inst $size $pins]
+        if {[llength $pins] >= 25} { lappend full [leaf_slew $pins] }
+    }
+    set leaf_slew_target [expr {[tcl::mathop::+ {*}$full] / [llength $full]}]
+    set resized 0
+    foreach entry $leaf_drivers {
+        lassign $entry inst size pins
+        set largest [lsearch $leaf_sizes $size]
+        if {$largest < 0} continue
+        foreach candidate [lrange $leaf_sizes 0 [expr {$largest - 1}]] {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${candidate}_ASAP7_75t_SL] 0]
+            if {[leaf_slew $pins] <= $leaf_slew_target} { incr resized; set size ""; break }
+        }
+        if {$size ne ""} { replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${size}_ASAP7_75t_SL] 0] }
+    }
+    puts [format "Clock: %d of %d leaves take a smaller driver, slowest edge within %.1f ps" \
+        $resized [llength $leaf_drivers] $leaf_slew_target]
+}
 detailed_placement
 
 source $::env(FLOW_DIR)/scan_procs.tcl

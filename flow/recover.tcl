@@ -137,6 +137,112 @@ foreach group {register logic} {
     }
 }
 
+# CLOCK TREE DRIVERS
+# The tree's drivers are SLVT for the arrival that the inputs' hold at the pins needs, but an
+# SLVT buffer draws about a third more energy a toggle than an LVT one. A driver steps to LVT
+# where the registers and SRAMs below it keep the margin: its edge comes a few ps later to all
+# of them alike, so only paths that leave its part of the tree lose slack, and paths that enter
+# it gain. A leaf is judged on its own sinks. A driver above the leaves is judged on the sinks
+# of its whole branch that lie within a step of the margin, each of which must keep the margin
+# or, if already under it, its slack. Hold at the fast corner must keep the tree stage's margin
+# on every sink, or its slack if already under it.
+# Left out of release 2.1 (recover_tree_drivers 0); run power-04 gives what it saved and cost.
+if {$recover_tree_drivers} {
+    proc tree_walk {net} {
+        global tree_leaves tree_upper tree_sinks
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set below {}
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend below {*}[tree_walk [$out getNet]] }
+                }
+                if {![string match ICG* $master]} {
+                    dict set tree_sinks [$inst getName] $below
+                }
+                lappend sinks {*}$below
+            } else {
+                lappend sinks [get_cells [$inst getName]]
+                dict set ::tree_direct [$net getName] 1
+            }
+        }
+        return $sinks
+    }
+    set tree_sinks {}
+    set ::tree_direct {}
+    tree_walk [[$block findBTerm clk] getNet]
+    set tree_leaves {}
+    set tree_upper {}
+    dict for {name sinks} $tree_sinks {
+        set inst [$block findInst $name]
+        if {![string match *_SL [[$inst getMaster] getName]]} continue
+        set direct 0
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [dict exists $::tree_direct [[$out getNet] getName]]} { set direct 1 }
+        }
+        if {$direct} { lappend tree_leaves $inst } else { lappend tree_upper $inst }
+    }
+    proc worst_hold {cell} {
+        set worst 1e9
+        foreach pin [get_pins -of_objects $cell] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+        return $worst
+    }
+    proc tree_swap {inst sinks to} {
+        regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_$to] 0]
+    }
+    proc try_tree_driver {inst sinks} {
+        set before {}
+        foreach cell $sinks { lappend before [list $cell [worst_pin_slack $cell] [worst_hold $cell]] }
+        tree_swap $inst $sinks L
+        foreach entry $before {
+            lassign $entry cell setup hold
+            if {[worst_pin_slack $cell] < min($::recover_margin, $setup) ||
+                [worst_hold $cell] < min($::hold_margin, $hold)} {
+                tree_swap $inst $sinks SL
+                return 0
+            }
+        }
+        return 1
+    }
+    set moved_leaves 0
+    foreach inst $tree_leaves {
+        set sinks [dict get $tree_sinks [$inst getName]]
+        set ok 1
+        foreach cell $sinks { if {[worst_pin_slack $cell] < $recover_margin + $recover_step} { set ok 0; break } }
+        if {$ok} { incr moved_leaves [try_tree_driver $inst $sinks] }
+    }
+    lappend swaps [format "%-8s %4s to %-4s %6d of %6d" "leaves" SLVT LVT $moved_leaves [llength $tree_leaves]]
+    # Drivers above the leaves, from the leaves up, judged on the sinks near the margin.
+    set sink_slack {}
+    foreach inst $tree_upper {
+        foreach cell [dict get $tree_sinks [$inst getName]] {
+            set name [get_full_name $cell]
+            if {![dict exists $sink_slack $name]} { dict set sink_slack $name [worst_pin_slack $cell] }
+        }
+    }
+    set near {}
+    foreach inst $tree_upper {
+        set sinks {}
+        foreach cell [dict get $tree_sinks [$inst getName]] {
+            if {[dict get $sink_slack [get_full_name $cell]] < $recover_margin + $recover_step} { lappend sinks $cell }
+        }
+        lappend near [list $inst $sinks]
+    }
+    set moved_upper 0
+    foreach entry $near {
+        lassign $entry inst sinks
+        incr moved_upper [try_tree_driver $inst $sinks]
+    }
+    lappend swaps [format "%-8s %4s to %-4s %6d of %6d" "tree" SLVT LVT $moved_upper [llength $tree_upper]]
+}
+
 # REPORT
 # Wires are unchanged, so the extracted parasitics still hold.
 set setup_after [worst_slack -max -corner slow]
