@@ -416,7 +416,8 @@ specification's budgets, release 2.0's records and the kit's SS clock cells.
        0.02 uW each, and the leaf levels are set by the clock pins that 2.1 keeps.
      - medium
      - The goal stays at 43.1 mW, and the tree's power by level is reported against 2.0's.
-       The SLVT tree of 2.1 reads 43.69 mW, open in ``signoff/pending`` (run ``clock-02``).
+       The SLVT tree of 2.1 reads 43.69 mW, open in ``signoff/pending`` after four attempts
+       (runs ``clock-02`` and ``power-04``).
      - sign-off ``power`` on the release run; ``make tree_report`` with sign-off's instance power
    * - E4
      - The clock and input hold reports stop without a SPEF, which only the final stage

@@ -36,3 +36,10 @@ flow-2.0-u,9b479c0,final,9.0,0.0,8.5,,0,19406,84880
 signoff-07,1f031b4,final,11.5,0.0,9.5,,0,27660,84876
 release-2.0,1ca061c,final,11.5,0.0,9.5,,0,27660,84876
 flow-2.1-16,212317e,final,8.1,0.0,10.4,,0,19023,76951
+power-04-1,825e756,final,3.9,0.0,10.4,,0,19026,77002
+power-04-2,825e756,final,7.3,0.0,7.3,,0,19007,77155
+power-04-3,825e756,final,4.3,0.0,7.3,,0,19004,77088
+power-04-4,825e756,final,-1.7,-1.7,8.3,,0,19167,76774
+power-04-5,825e756,final,2.7,0.0,6.1,,0,19010,76744
+power-04-6,825e756,final,1.8,0.0,12.3,,0,19017,77320
+power-04-7,825e756,final,-1.4,-1.4,6.1,,0,19447,81692
