@@ -71,8 +71,8 @@ Runs
 
 Each run is the flow with the settings given, on the code of this record's commit, from the
 first stage whose inputs changed: the recovery stage for runs 1 and 3, the tree stage for run
-2, and the floorplan for runs 4 to 6 (run 7 from the recovery stage of run 6). Runs 1 and 5 to
-7 ran at the flow's 8 threads; runs 2 and 3 ran their stages at 7 threads and run 4 at 6, so a
+2, and the floorplan for runs 4 to 6 and 8 (run 7 from the recovery stage of run 6). Runs 1 and
+5 to 8 ran at the flow's 8 threads; runs 2 and 3 ran their stages at 7 threads and run 4 at 6, so a
 rebuild at 8 threads may differ from them in detail. Run 6 changes ``eco_hold_margin`` in
 ``flow/settings.tcl`` and the margin in ``flow/recover.tcl``; run 7 also lets a leaf that drives
 an SRAM be tried without the step over the margin, a two-line change to the leaves' loop that
@@ -98,12 +98,14 @@ r    release 2.1 (run 16 of ``clock-02``)           +8.1  +10.4  45.69   +14.4  
      the ECO round's hold margin at 13 ps
 7    run 6 with the recovery margin at 12 ps and    -1.4   +6.1  46.64
      the SRAM clock buffers tried too
+8    run 3 with the ECO round's hold margin at      +4.3  +12.6  45.20   +11.4    +11.8    43.19
+     13 ps
 ===  ============================================  =====  =====  ======  =======  =======  ======
 
 Setup and hold in ps, power in mW (the flow's estimate is the standard cells at TT, 1.046
 times sign-off's on the release layout). Sign-off's groups, clock tree, registers and logic:
 run 1 8.75, 20.49, 14.18 mW; run 2 8.60, 20.40, 14.24 mW; run 3 8.61, 20.33, 14.22 mW; run 6
-8.58, 20.28, 14.24 mW (43.101 mW in all).
+8.58, 20.28, 14.24 mW (43.101 mW in all); run 8 8.61, 20.33, 14.25 mW.
 
 Run 1 takes 0.27 mW out of the tree and holds every timing goal (+11.4 ps, +9.0 ps at
 sign-off). Run 2's leaf sizes take 0.18 mW more, but sign-off reads hold +5.4 ps at FF, under
@@ -133,6 +135,15 @@ on the release layout). The change to the leaves' loop in ``flow/recover.tcl``, 
 A path in the combine buffer then came to -4.9 ps and the ECO round's setup repair added 4,320
 buffers, 1.6 mW more in the flow's estimate; the path was not read further.
 
+Run 8 is run 3, built at 8 threads from the floorplan, with the ECO round's hold margin at 13 ps,
+as in run 6. It meets every timing goal and comes to 43.19 mW, 0.09 mW over the goal. The
+project's own reports on its routed database (``make clock_report input_hold_report
+vt_report hold_buffers_report``) meet every bar of 2.1: clock arrival at SS mean 263.6 ps,
+latest 292.6 ps, spread 51.1 ps; port registers -8.0 to +1.0 ps from the mean at SS; hold at
+the pins 134.2 ps for the RE inputs and 133.5 ps for ``res_tready``; 1,983 hold buffers; SLVT
+14.6% of logic cells. The latency, fanout and scan checks and the rest of sign-off were not run
+on it.
+
 Leaves of 40 pins (runs 4 and 5) cost setup at the accumulator's SRAM write data, launched at
 296 ps and captured at 250 ps at SS in run 5, and in run 4 the slower edges took the registers'
 own power up by 1.0 mW, more than the tree saved.
@@ -146,8 +157,9 @@ The drivers whose paths keep their margins give back 0.27 mW (run 1). Beyond tha
 slows the leaves' edges or moves whole leaves, and the SRAM write paths sit between the SRAM
 clocks, which the tree reaches through one large buffer, and registers on ordinary leaves:
 slower leaves take setup from the accumulator's SRAMs (runs 4 and 5, and ``clock-02``'s runs 13
-and 14) or hold from the commutators' (runs 2 and 3). What is left comes from the recovery
+and 14) or hold from the commutators' (runs 2 and 3), which a hold margin of 13 ps in the ECO round
+gives back (run 8). What is left comes from the recovery
 margin, which sets the final setup (run 6). The goal stays open in ``signoff/pending`` at
-release 2.1's 43.69 mW. The lowest figure with every timing goal met is run 1's 43.42 mW;
-run 3 reads 43.16 mW with hold at +5.4 ps, and run 6 43.10 mW with setup at +6.6 ps. None of
-these layouts was released.
+release 2.1's 43.69 mW. The lowest figure with every timing goal met is run 8's 43.19 mW
+(setup +11.4 ps, hold +11.8 ps); run 3 reads 43.16 mW with hold at +5.4 ps, and run 6
+43.10 mW with setup at +6.6 ps. None of these layouts was released.

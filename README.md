@@ -197,10 +197,11 @@ every leaf (setup -2.9 ps in the flow) and SRAM clock buffers sized to their lea
 -10.3 ps in the flow), each missed another goal (run `clock-02`). A fourth (run `power-04`)
 stepped the tree's drivers to LVT in flavour recovery where the registers below them keep the
 margin: 43.42 mW with setup +11.4 ps and hold +9.0 ps by sign-off; with the leaf drivers also
-sized to their load and recovery at 12 ps, 43.16 mW, but hold +5.4 ps on a commutator SRAM's
-write data; with recovery at 10 ps, 43.10 mW, but setup +6.6 ps. Both steps are in the flow,
-switched off, and 2.1's layout is unchanged. An LVT tree would put the RE inputs' hold at the
-pins over its bar. Release 2.0 (`1ca061c`) stays the last signed-off release, and 2.1's views
+sized to their load, recovery at 12 ps and the ECO round's hold margin at 13 ps, 43.19 mW with
+setup +11.4 ps and hold +11.8 ps, with 2.1's bars on arrival, port registers, hold at the pins,
+hold buffers and SLVT met by the project's reports; with recovery at 10 ps, 43.10 mW, but setup
++6.6 ps. Both steps are in the flow, switched off, and 2.1's layout is unchanged. An LVT tree
+would put the RE inputs' hold at the pins over its bar. Release 2.0 (`1ca061c`) stays the last signed-off release, and 2.1's views
 are delivered beside it for a modem that takes its clock figures.
 
 Every other bar of 2.1 is met: the clock arrives 91 ps earlier on average at SS and 135 ps
@@ -230,7 +231,7 @@ changes against 1.2, and the readout hazard assertion), each planted as a sign-o
 where it can fail on its own.
 
 Open: the standard-cell power goal of 43.1 mW (`signoff/pending`), at 43.69 mW on the release
-layout and 43.42 mW at best with every timing goal met (run `power-04`, not released), as above.
+layout and 43.19 mW at best with every timing goal met (run `power-04`, not released), as above.
 
 Known weaknesses:
 
@@ -279,7 +280,8 @@ Known weaknesses:
 - With leaf drivers sized to their load (run `power-04`, runs 2 and 3), sign-off read hold
   +5.4 ps at FF on a commutator SRAM's write data where the flow read +7.3 ps, and the ECO
   round, which keeps 11 ps of hold, had not reached its margin there; the cause in the round
-  was not found. The release layout's worst hold is +9.2 ps by sign-off.
+  was not found. A margin of 13 ps gave +11.8 ps (run 8). The release layout's worst hold is
+  +9.2 ps by sign-off.
 - The metal-only ECO stage's new wires couple into base nets with little slack. They are
   routed at each layer's own spacing, so most of their M3 and M4 runs lie one pitch from
   another wire, and in 1.3 two spare flops' scan nets, routed again whole, ran beside the
