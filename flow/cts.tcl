@@ -133,6 +133,44 @@ if {$leaf_sizing} {
     puts [format "Clock: %d of %d leaves take a smaller driver, slowest edge within %.1f ps" \
         $resized [llength $leaf_drivers] $leaf_slew_target]
 }
+
+# DRIVERS ABOVE THE LEAVES
+# Smaller leaf drivers load the level above them less, so its drivers are sized again by the
+# same rule: the smallest whose slowest edge at the buffers it drives stays within the full
+# leaves' edge at their registers. Two passes, so that a driver sees its loads' new sizes.
+# Left out of release 2.1 (upper_sizing 0); run power-04 gives what it cost.
+if {$leaf_sizing && $upper_sizing} {
+    proc driver_loads {inst} {
+        set pins {}
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} { return {} }
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {![regexp {^BUF} [[$load getMaster] getName]]} { return {} }
+            lappend pins [get_pins [$load getName]/A]
+        }
+        return $pins
+    }
+    set upper_resized {}
+    foreach pass {1 2} {
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]} continue
+            set out [$inst findITerm Y]
+            if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+            set pins [driver_loads $inst]
+            if {![llength $pins]} continue
+            set largest [lsearch $leaf_sizes $size]
+            if {$largest < 0} continue
+            foreach candidate [lrange $leaf_sizes 0 [expr {$largest - 1}]] {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${candidate}_ASAP7_75t_SL] 0]
+                if {[leaf_slew $pins] <= $leaf_slew_target} { dict set upper_resized [$inst getName] 1; set size ""; break }
+            }
+            if {$size ne ""} { replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${size}_ASAP7_75t_SL] 0] }
+        }
+    }
+    puts "Clock: [dict size $upper_resized] drivers above the leaves take a smaller size"
+}
 detailed_placement
 
 source $::env(FLOW_DIR)/scan_procs.tcl

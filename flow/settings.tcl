@@ -93,10 +93,11 @@ set eco_setup_margin 20
 # slack than the flow's (median 0.3), and the flow's last extraction 1.1 ps less than the
 # round's own, which left a margin of 10 ps at +6.8 ps in sign-off (run clock-02).
 set eco_hold_margin 11
-# Two steps for the power goal, both off in release 2.1 (run power-04): leaf drivers sized to
-# their leaves' load at the tree stage, and the tree's SLVT drivers stepped to LVT in flavour
-# recovery where the registers below them keep the margin.
+# Steps for the power goal, all off in release 2.1 (run power-04): leaf drivers sized to their
+# leaves' load at the tree stage, and with them the drivers above the leaves, and the tree's
+# SLVT drivers stepped to LVT in flavour recovery where the registers below them keep the margin.
 set leaf_sizing 0
+set upper_sizing 0
 set recover_tree_drivers 0
 
 # ROUTING
