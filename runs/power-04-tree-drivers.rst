@@ -4,12 +4,12 @@ Power 4: the tree's drivers by slack, and leaf drivers sized to their load
 Release 2.1 draws 43.69 mW in standard cells on the workload (``signoff-08``) against the goal
 of 43.1 mW, and run ``clock-02`` records three attempts that missed it. This record covers a
 fourth: two steps that take energy out of the SLVT tree where the paths through it keep their
-margins, tried alone, together, and with the earlier attempts' settings. Both steps are in the
-flow behind switches that release 2.1 leaves off (``flow/settings.tcl``: ``leaf_sizing`` and
-``recover_tree_drivers``), so the release layout is unchanged. Figures marked flow are the
-flow's own timing on its extraction of the routed layout and its power estimate at TT
-(``make power_estimate``); sign-off's are ``signoff run --only slack,electrical,power`` on
-the run's layout.
+margins, tried alone, together, and with the earlier attempts' settings. Both steps, and a third
+that run 9 tried, are in the flow behind switches that release 2.1 leaves off
+(``flow/settings.tcl``: ``leaf_sizing``, ``upper_sizing`` and ``recover_tree_drivers``), so the
+release layout is unchanged. Figures marked flow are the flow's own timing on its extraction of
+the routed layout and its power estimate at TT (``make power_estimate``); sign-off's are
+``signoff run --only slack,electrical,power`` on the run's layout.
 
 Where the power is
 ------------------
@@ -71,12 +71,12 @@ Runs
 
 Each run is the flow with the settings given, on the code of this record's commit, from the
 first stage whose inputs changed: the recovery stage for runs 1 and 3, the tree stage for run
-2, and the floorplan for runs 4 to 6 and 8 (run 7 from the recovery stage of run 6). Runs 1 and
-5 to 8 ran at the flow's 8 threads; runs 2 and 3 ran their stages at 7 threads and run 4 at 6, so a
-rebuild at 8 threads may differ from them in detail. Run 6 changes ``eco_hold_margin`` in
-``flow/settings.tcl`` and the margin in ``flow/recover.tcl``; run 7 also lets a leaf that drives
-an SRAM be tried without the step over the margin, a two-line change to the leaves' loop that
-is not in the commit:
+2, and the floorplan for runs 4 to 6, 8 and 9 (run 7 from the recovery stage of run 6). Runs 1
+and 5 to 9 ran at the flow's 8 threads; runs 2 and 3 ran their stages at 7 threads and run 4
+at 6, so a rebuild at 8 threads may differ from them in detail. The recovery margin is set in
+``flow/recover.tcl`` and the ECO round's hold margin (``eco_hold_margin``) in
+``flow/settings.tcl``; run 7 also lets a leaf that drives an SRAM be tried without the step
+over the margin, a change to the leaves' loop that is not in the commit and is given below:
 
 ===  ============================================  =====  =====  ======  =======  =======  ======
 Run  Settings                                      Setup  Hold   Power   Setup    Hold     Power
@@ -100,6 +100,8 @@ r    release 2.1 (run 16 of ``clock-02``)           +8.1  +10.4  45.69   +14.4  
      the SRAM clock buffers tried too
 8    run 3 with the ECO round's hold margin at      +4.3  +12.6  45.20   +11.4    +11.8    43.19
      13 ps
+9    run 8 with ``upper_sizing 1``: 108 drivers     +7.1  +10.3  46.18
+     above the leaves smaller
 ===  ============================================  =====  =====  ======  =======  =======  ======
 
 Setup and hold in ps, power in mW (the flow's estimate is the standard cells at TT, 1.046
@@ -143,6 +145,11 @@ latest 292.6 ps, spread 51.1 ps; port registers -8.0 to +1.0 ps from the mean at
 the pins 134.2 ps for the RE inputs and 133.5 ps for ``res_tready``; 1,983 hold buffers; SLVT
 14.6% of logic cells. The latency, fanout and scan checks and the rest of sign-off were not run
 on it.
+
+Run 9 sizes the drivers above the leaves by the leaves' rule as well (``upper_sizing``). The
+tree's own power fell by 0.18 mW in the flow's estimate, but the repair behind the tree sized
+up more cells (cell area 166 um2 over run 8's), and the registers drew 0.88 mW and the logic
+0.28 mW more; it was not signed off.
 
 Leaves of 40 pins (runs 4 and 5) cost setup at the accumulator's SRAM write data, launched at
 296 ps and captured at 250 ps at SS in run 5, and in run 4 the slower edges took the registers'
