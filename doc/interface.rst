@@ -341,6 +341,10 @@ Reset returns every control register to its reset value: contexts to zero, every
 window to empty, the sequencer to idle with no TRP selected, the result stream to
 idle with ``res_tvalid`` low, and ``re_tready`` low.
 
+The logic is in reset from the fourth rising edge that samples ``rst_n`` low. ``re_tready``
+falls one edge earlier, so beats can still be taken at the first three edges that sample
+``rst_n`` low, and those beats are discarded.
+
 The SRAMs keep their contents through a reset. After ``rst_n`` is sampled high,
 every word of the combine buffer is written with zero, which takes 128 cycles, and
 ``re_tready`` is high 131 cycles after the first rising edge that samples ``rst_n``

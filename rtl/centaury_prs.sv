@@ -57,6 +57,7 @@ module centaury_prs
   prs_front u_front (
     .clk(clk),
     .rst(reset_front),
+    .rst_ahead(reset_mid),
     .scan_en(scan_en),
     .re_tdata(re_tdata),
     .re_tuser(re_tuser),

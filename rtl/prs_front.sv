@@ -4,6 +4,7 @@ module prs_front
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ahead,          // rst one edge early
   input  logic        scan_en,
 
   // RE AND CONFIGURATION STREAM
@@ -42,6 +43,7 @@ module prs_front
   prs_ingress u_ingress (
     .clk(clk),
     .rst(rst),
+    .rst_ahead(rst_ahead),
     .scan_en(scan_en),
     .re_tdata(re_tdata),
     .re_tuser(re_tuser),

@@ -2,6 +2,7 @@
 module prs_ingress (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ahead,          // rst one edge early
   input  logic        scan_en,
 
   // STREAM PINS
@@ -87,14 +88,22 @@ module prs_ingress (
       count <= 2'd0;
       buffered <= '0;
       full <= '0;
-      ready <= 1'b0;
       ready_sampled <= 1'b0;
     end else begin
       count <= count_next;
       buffered <= {SELECT_COPIES{count_next != 2'd0}};
       full <= {SELECT_COPIES{count_next == 2'd2}};
-      ready <= enable && ({1'b0, count_next} + {2'b00, ready} <= 3'd1);
       ready_sampled <= ready;
+    end
+  end
+
+  // Ready falls one edge ahead of the reset, so that no beat is taken at an edge that
+  // resets the logic behind the pins.
+  always_ff @(posedge clk) begin
+    if (rst || rst_ahead) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= enable && ({1'b0, count_next} + {2'b00, ready} <= 3'd1);
     end
   end
 
@@ -118,5 +127,9 @@ module prs_ingress (
       assert (!(count == 2'd2 && push && !pop));
     end
   end
+
+  // The first edge is left out, because the reset tree starts from its power-up values.
+  assert property (@(posedge clk) 1'b1 |=> !(rst === 1'b1 && ready !== 1'b0))
+    else $error("re_tready is high at an edge that resets the input");
 
 endmodule

@@ -631,6 +631,19 @@ says = "cycles after an update of its window"
 release = true
 
 [[fault]]
+name = "ready_through_reset"
+patch = "tests/cases/ready_through_reset.patch"
+command = "make reset_x"
+says = "RESET_X FAIL"
+release = true
+
+[[fault]]
+name = "ready_through_reset_assertion"
+patch = "tests/cases/ready_through_reset.patch"
+command = "make bench_case BENCH_CASE=reset"
+says = "re_tready is high at an edge that resets the input"
+
+[[fault]]
 name = "floorplan_pin_on_north"
 build = "make apply_case CASE=tests/cases/pin_on_north.tcl CASE_DB=build/flow/3_place.odb"
 command = "make flow_check KEEP_BUILD=1"

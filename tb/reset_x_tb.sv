@@ -8,6 +8,8 @@ module reset_x_tb;
   localparam int READY_RISE = 131;               // edges after the first edge that samples rst_n high
   localparam int READY_RISE_MAX = 140;
   localparam int CHECK_CYCLES = 4000;
+  localparam int READY_LOW_EDGE = 4;             // edges that sample rst_n low, counted from 1
+  localparam int AFTER_CYCLES = 1000;
   localparam int REPORT_LIMIT = 10;
   localparam int REPORT_WORDS = 4;
 
@@ -60,6 +62,10 @@ module reset_x_tb;
   int words = 0;
   int report_edge = -1;
   int gates_failed;
+  int reset_beats = 0;
+  int reset_beat_edge = 0;
+  int after_words;
+  logic [63:0] empty_report [REPORT_WORDS] = '{64'h15, 64'h0, 64'h0, 64'h0};   // TRP 5, empty
   event ready_seen;
 
   task automatic fail(input string message);
@@ -197,6 +203,51 @@ module reset_x_tb;
       end
       @(negedge clk);
     end
+
+    // RESET WITH BEATS OFFERED
+    // A second reset cuts a symbol of TRP 5 whose beats are offered at every edge, as by a source
+    // that is not reset with the design. Beats taken at the first edges must be discarded, so a
+    // readout after the reset reports an empty window of TRP 5 with every other field zero.
+    re_tuser = 2'd0;
+    re_tlast = 1'b0;
+    re_tdata = {$urandom, $urandom};
+    re_tvalid = 1'b1;
+    rst_n = 1'b0;
+    for (int reset_edge = 1; reset_edge <= reset_edges; reset_edge++) begin
+      if (reset_edge >= READY_LOW_EDGE && re_tready !== 1'b0)
+        fail($sformatf("edge %0d of the second reset: re_tready=%b", reset_edge, re_tready));
+      if (re_tready === 1'b1) begin
+        reset_beats++;
+        reset_beat_edge = reset_edge;
+        @(negedge clk);
+        re_tdata = {$urandom, $urandom};
+      end else begin
+        @(negedge clk);
+      end
+    end
+    rst_n = 1'b1;
+    re_tvalid = 1'b0;
+    if (reset_beats == 0)
+      fail("no beat taken at the first edges of the second reset");
+
+    fork
+      send({61'd0, TRP}, 2'd3, 1'b1);
+    join_none
+    after_words = 0;
+    for (int edge_index = 0; edge_index < AFTER_CYCLES; edge_index++) begin
+      if (res_tvalid === 1'b1) begin
+        if (after_words < REPORT_WORDS && res_tdata !== empty_report[after_words])
+          fail($sformatf("word %0d after the second reset: %h, expected %h", after_words, res_tdata,
+                         empty_report[after_words]));
+        after_words++;
+      end
+      @(negedge clk);
+    end
+    if (after_words != REPORT_WORDS)
+      fail($sformatf("%0d report words after the second reset, %0d expected", after_words, REPORT_WORDS));
+    else
+      $display("%0d beats taken in the second reset, the latest at edge %0d, then %0d report words",
+               reset_beats, reset_beat_edge, after_words);
 
     // READY RISE
     if (ready_rise < 0)
