@@ -68,6 +68,9 @@ Clock, reset and scan
   them, where the leaf's other registers keep their setup margin (run ``clock-02``).
 - ``rst_n`` is synchronous and must be low for at least 6 cycles. A reset does not
   clear the SRAMs. ``re_tready`` rises at the latest 140 cycles after the reset ends.
+- ``rst_n`` is the reset of both streams. The result sink drops a report that a reset cut off,
+  and the RE source starts again at a packet boundary after the reset, unless both are reset
+  with the block.
 - In functional use ``scan_en`` is held low. In scan shift at 100 MHz it is high and
   the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge. It must
   change at least 1.25 ns before the next rising edge of ``clk``.

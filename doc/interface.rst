@@ -93,7 +93,8 @@ Beat kinds
 
 A packet ends at the beat with ``re_tlast`` high. Beats of a context packet beyond
 the third are ignored, and a shorter packet updates only the fields of the beats it
-carried. Start and readout act on their first beat and ignore later ones.
+carried. Start and readout act on their first beat and ignore later ones. Bits that no
+field names are ignored, in every beat.
 
 TRP context
 ~~~~~~~~~~~
@@ -164,7 +165,7 @@ Eight contexts are kept, one for each TRP. All fields are zero after reset.
      - ``entry[5..11]``
      - symbol entries 5 to 11, entry i in bits ``8(i-5)+7 : 8(i-5)``
 
-Reserved bits are ignored. Entry i describes symbol i of a slot: bits 3:0 are the
+Entry i describes symbol i of a slot: bits 3:0 are the
 symbol index ``l`` (0 to 13) used in the sequence initialization and bits 7:4 are
 the RE offset ``o`` (below ``comb``) of that symbol.
 
@@ -176,6 +177,7 @@ otherwise:
 - Two neighbouring entries have different offsets, so that a subcarrier is not
   updated by two symbols fewer than 12 cycles apart.
 - Every entry's offset is below ``comb`` and ``frame_slots`` is at least 1.
+- These rules concern entries 0 to N-1. Later entries are ignored.
 - The ``slot`` field of a start is below ``frame_slots`` of its TRP, and
   ``frame_slots`` does not change while the TRP's slots run.
 - Packets arrive only between symbols. A start, readout or context packet never
@@ -239,12 +241,28 @@ Readout and report
 
 A readout waits until every profile of a slot accepted before it has been added to
 the window, then reads the window of the named TRP and sends a report of four words.
-While it waits and reads, ``re_tready`` stays low, so no later slot or
-packet can change the window or the settings before they are read. The detector
-settings (``noise_word`` and ``factor``) are those of the context when the window
-is read. If the previous report has not left yet, the readout also waits for it. The
-window is read in 182 cycles, and ``res_tvalid`` rises 2 cycles after that. With
-every bin of the window at zero, ``peak`` is 0 with the value 0.
+While it waits and reads, the beats behind the readout stay in the input, which takes at
+most two of them and then holds ``re_tready`` low, so no later slot or packet can change
+the window or the settings before they are read. The detector settings (``noise_word``
+and ``factor``) are those of the context when the window is read. If the previous report
+has not left yet, the readout also waits for it. With every bin of the window at zero,
+``peak`` is 0 with the value 0.
+
+A slot's profile leaves the combine buffer in 512 drain reads, one word a cycle. The
+first comes 5 cycles after the edge that takes the beat that closes the slot (its last
+RE beat, or a start or readout that closes it early), or in the cycle after the previous
+drain's last read if that is later. The read of a readout's window begins at the latest
+of these cycles:
+
+- 3 cycles after the edge that takes the readout beat, with nothing ahead of it in the
+  input;
+- 2 cycles after the edge that takes the previous report's last word;
+- 549 cycles after the last drain read of every earlier profile.
+
+The window is read in 182 cycles, and ``res_tvalid`` rises with word 0 two cycles after
+that. An idle readout therefore shows word 0 187 cycles after its beat, and a readout
+right behind a slot on a free transform 1,249 cycles after the slot's closing beat.
+``res_tvalid`` stays high from word 0 until word 3 is taken.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +340,7 @@ Flow control
 - at the first RE beat of a slot while both halves of the combine buffer are still
   held by earlier slots, which happens only when slots are shorter than the 512
   cycles that a profile takes to transform;
-- during a readout, as above;
+- during a readout, once the input holds the beats behind it, as above;
 - for at most 16 cycles after a start or context beat, while the sequence state of
   the next symbol is prepared;
 - for one cycle at any point, because ``re_tready`` comes from a register and the
@@ -343,7 +361,9 @@ idle with ``res_tvalid`` low, and ``re_tready`` low.
 
 The logic is in reset from the fourth rising edge that samples ``rst_n`` low. ``re_tready``
 falls one edge earlier, so beats can still be taken at the first three edges that sample
-``rst_n`` low, and those beats are discarded.
+``rst_n`` low, and those beats are discarded. A reset cuts a report that is leaving: words can
+still be taken at the first four edges that sample ``rst_n`` low, and the rest of the report is
+dropped without ``res_tlast``.
 
 The SRAMs keep their contents through a reset. After ``rst_n`` is sampled high,
 every word of the combine buffer is written with zero, which takes 128 cycles, and
