@@ -635,7 +635,6 @@ name = "ready_through_reset"
 patch = "tests/cases/ready_through_reset.patch"
 command = "make reset_x"
 says = "RESET_X FAIL"
-release = true
 
 [[fault]]
 name = "ready_through_reset_assertion"
