@@ -71,6 +71,9 @@ Clock, reset and scan
 - ``rst_n`` is the reset of both streams. The result sink drops a report that a reset cut off,
   and the RE source starts again at a packet boundary after the reset, unless both are reset
   with the block.
+- In the layouts of releases 1.0 to 2.1, ``re_tready`` falls one edge later than the
+  interface states, so a beat can also be taken at the fourth edge that samples ``rst_n`` low.
+  That beat is discarded as well. A source that is reset with the block offers none.
 - In functional use ``scan_en`` is held low. In scan shift at 100 MHz it is high and
   the 16 chains run from ``scan_in`` to ``scan_out``, all on the west edge. It must
   change at least 1.25 ns before the next rising edge of ``clk``.

@@ -12,7 +12,8 @@ measurement. It is one flat ASAP7 hard macro with one clock and 20 SRAM macros. 
 runs it at 1.6 GHz (625 ps) in release 1.3's outline and pins, with a clock tree laid out for
 the strip and scan chains stitched on it; release 2.0 was the first at 625 ps, and releases
 1.0 to 1.3 ran at 1.41 GHz (709 ps). Release 2.1 is **not signed off**: its standard-cell power
-is over the goal (State, below). Release 2.0 is the last release that is signed off.
+is over the goal (State, below). Release 2.0 is the last release that is signed off. Since 2.1
+the RTL holds a reset fix that no released layout carries (State, below).
 
 ![Layout](doc/layout.png)
 
@@ -35,6 +36,8 @@ clean clone of `76ec0a4` with `build/` empty rebuilt the same DEF and GDS and en
 with all 17 recorded figures found again (`runs/release-2.1.rst`); `make release` was not run,
 since it fails on any open item. Timing through the
 SRAMs rests on their typical-only views and is an estimate, and so are power and IR drop.
+The table is release 2.1's. The RTL has changed since, so `make final` at a later commit
+builds another layout (State, below).
 
 The bar column gives the value that each figure was checked against, and by what.
 
@@ -187,6 +190,20 @@ has the breakdown of 1.0 that chose them.
 
 ## State
 
+The RTL at `cefdc44` and later holds one fix that no released layout carries. In every release
+`re_tready` was cleared by the input's own reset, which it followed by one edge, so a beat
+offered at the fourth edge that samples `rst_n` low was taken while the input was already in
+reset and was lost. No port may accept a transfer while the logic behind it is in reset.
+`re_tready` now falls one edge earlier, from the reset stage ahead of the input's, so beats can
+be taken at the first three edges only, and the reset discards them (`doc/interface.rst`,
+Reset). An assertion in the input and a second reset with beats offered in the four-state reset
+check fail on the old RTL, and both are planted as sign-off faults (`ready_through_reset`).
+With the fix, `make final` builds a layout (DEF `09ecd743`, GDS `bc383682`, run `reset-01` in
+`runs/runs.csv`) with setup +8.1 ps and hold +8.4 ps by the flow's own extraction, 79,325
+logic cells and 18.8% SLVT, which `.ci/run` on a clean clone of `20e1790` rebuilt the same. It has not been through sign-off or
+released. A modem that resets the RE source with the block is not affected
+(`doc/integration.rst`, Clock, reset and scan).
+
 Release 2.1 (`212317e`) is delivered but **not signed off**. Its whole sign-off run
 `signoff-08` ended in SIGNOFF OPEN: every check and planted fault passed but the power goal,
 which stands in `signoff/pending` at 43.69 mW against 43.1 mW. The SLVT drivers and gates of
@@ -224,14 +241,17 @@ places the port registers on the tree and removes needless hold buffers, 107 clu
 spare cells, the metal-only ECO stage run on the 2.1 layout with the trial change (`make
 eco_trial`, run `eco-05`), the power grid for the 3% drop at 625 ps, the hand-off views of 2.1
 read back (run `views-06`), and the project's own checks (four-state and random-start reset
-with the clock gate check on every gate, scan shift with the `scan_en` timing rule, latency,
-fanout, clock, Vt, floorplan, input hold, clock tree, hold buffer and clock path reports, the
+with a second reset that cuts a symbol and the clock gate check on every gate, scan shift with
+the `scan_en` timing rule, latency, fanout, clock, Vt, floorplan, input hold, clock tree, hold
+buffer and clock path reports, the
 drop bound, the frozen outline and pins, the flow gate with both sign-off modes, the report
 changes against 1.2, and the readout hazard assertion), each planted as a sign-off fault
 where it can fail on its own.
 
 Open: the standard-cell power goal of 43.1 mW (`signoff/pending`), at 43.69 mW on the release
 layout and 43.19 mW at best with every timing goal met (run `power-04`, not released), as above.
+The reset fix in a signed-off layout is open too, since no layout with it has been through
+sign-off.
 
 Known weaknesses:
 
