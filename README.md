@@ -37,7 +37,7 @@ with all 17 recorded figures found again (`runs/release-2.1.rst`); `make release
 since it fails on any open item. Timing through the
 SRAMs rests on their typical-only views and is an estimate, and so are power and IR drop.
 The table is release 2.1's. The RTL has changed since, so `make final` at a later commit
-builds another layout (State, below).
+builds another layout, whose sign-off figures `runs/signoff.csv` holds (State, below).
 
 The bar column gives the value that each figure was checked against, and by what.
 
@@ -199,9 +199,11 @@ be taken at the first three edges only, and the reset discards them (`doc/interf
 Reset). An assertion in the input and a second reset with beats offered in the four-state reset
 check fail on the old RTL, and both are planted as sign-off faults (`ready_through_reset`).
 With the fix, `make final` builds a layout (DEF `09ecd743`, GDS `bc383682`, run `reset-01` in
-`runs/runs.csv`) with setup +8.1 ps and hold +8.4 ps by the flow's own extraction, 79,325
-logic cells and 18.8% SLVT, which `.ci/run` on a clean clone of `20e1790` rebuilt the same. It has not been through sign-off or
-released. A modem that resets the RE source with the block is not affected
+`runs/runs.csv`) with 79,325 logic cells and 18.8% SLVT, which `.ci/run` on a clean clone of
+`20e1790` rebuilt the same. Its whole sign-off run `signoff-09` with `--record` ended in
+SIGNOFF OPEN with the power goal as its one open item, at 43.79 mW, and setup +12.9 ps and hold
++7.1 ps (`runs/signoff-09-reset-fix.rst`), so `runs/signoff.csv` holds its figures. It has not
+been released. A modem that resets the RE source with the block is not affected
 (`doc/integration.rst`, Clock, reset and scan).
 
 Release 2.1 (`212317e`) is delivered but **not signed off**. Its whole sign-off run
@@ -250,8 +252,8 @@ where it can fail on its own.
 
 Open: the standard-cell power goal of 43.1 mW (`signoff/pending`), at 43.69 mW on the release
 layout and 43.19 mW at best with every timing goal met (run `power-04`, not released), as above.
-The reset fix in a signed-off layout is open too, since no layout with it has been through
-sign-off.
+A signed-off layout with the reset fix is open too, since the layout built with it misses the
+same goal (43.79 mW, `signoff-09`).
 
 Known weaknesses:
 
