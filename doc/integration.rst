@@ -63,7 +63,7 @@ Clock, reset and scan
 
 - ``clk`` enters on the west edge and feeds one balanced tree of SLVT drivers and clock gates.
   The port registers at both ends of the strip are clocked within 10 ps of the mean register
-  arrival at SS (west -5.0 to +1.3 ps, east -9.3 to -2.6 ps; -3.5 to +3.9 ps at FF), so the
+  arrival at SS (west -3.6 to +2.4 ps, east -6.1 to -3.4 ps; -4.8 to +3.6 ps at FF), so the
   port budgets hold against the mean arrival. The ECO round sizes the leaf buffers that carry
   them, where the leaf's other registers keep their setup margin (run ``clock-02``).
 - ``rst_n`` is synchronous and must be low for at least 6 cycles. A reset does not
@@ -170,6 +170,33 @@ The SDC files keep every delay and name another reference register.
 - The scan shift mode is unchanged at 100 MHz, and ``scan_en`` must change at least 1.25 ns
   before a rising edge.
 
+Release 2.2: the reset rule
+---------------------------
+
+Release 2.2 keeps the function, outline, pins and port budgets of release 2.1 and runs at the
+same 625 ps. Its input clears ``re_tready`` from the reset stage ahead of the input's own, so
+``re_tready`` is low from the fourth edge that samples ``rst_n`` low and no beat is taken at an
+edge that resets the input (:doc:`interface`, Reset). The layout is built anew from that RTL by
+2.1's flow. The abstract is the same as 2.1's from its first line through the last pin, so 2.2
+takes 2.1's place in the modem's floorplan unchanged. The GDS, the abstract's obstructions, the
+models, the netlist and the SPEF are new. The SDC files keep every delay and name another
+reference register.
+
+- Insertion delay: 232 to 278 ps at SS and 155 to 189 ps at FF in the models, without derates,
+  against 2.1's 228 to 271 ps and 155 to 186 ps (Timing models, below).
+- Hold at the inputs: flat timing at FF with an ideal edge at the ``clk`` pin gives the RE
+  inputs a need of 143.0 ps of hold at the pins and ``res_tready`` 137.0 ps, within release
+  1.1's 148.6 and 153.9 ps (2.1: 135.4 and 132.1 ps). A modem tree balanced to the model's
+  insertion and derated 5% early leaves the RE stream 5.1 ps short at FF, against 1.5 ps for
+  2.1, so the modem must hold the RE inputs 6 ps longer than its balanced tree gives (Hold at
+  the inputs, below).
+- Power: 243.7 mW on the workload at TT, 43.8 mW of it in the standard cells, over the 43.1 mW
+  of the goal, and 199.9 mW in the macros.
+- Static drop: 2.40% on VDD and 2.38% on VSS by sign-off (``signoff-09``), bounded at 625 ps
+  with the fixed macro figures by 2.61% and 2.60% (``make ir_bound``).
+- The scan shift mode is unchanged at 100 MHz, and ``scan_en`` must change at least 1.25 ns
+  before a rising edge.
+
 Spare cells and metal-only changes
 ----------------------------------
 
@@ -186,7 +213,7 @@ routed layout, with ``ECO_BASE``, ``ECO_NETLIST`` (the changed RTL synthesized),
 ``ECO_REGISTERS`` (the registers whose next state it alters or adds) and ``ECO_DIR``.
 ``make eco_trial`` carries the trial change of ``eco/trial`` through it onto the routed layout
 in ``build/flow/final`` and judges the result with sign-off's ``frozen``, ``equiv`` and
-``routing`` (run ``eco-05``, on the 2.1 layout).
+``routing`` (run ``eco-06``, on the 2.2 layout; ``eco-05`` on 2.1's).
 
 - A new register takes its whole cone, and a changed register a patch. A cone stops at the
   base's registers and ports, and at the D pin of an unchanged register or the enable of a
@@ -232,7 +259,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the routed database in
-``build/flow/final`` (release 2.1's layout, built on ``212317e``) and its extracted
+``build/flow/final`` (release 2.2's layout, built on ``b56f45d``) and its extracted
 parasitics. It runs ``make reports`` first, so the two routed-database reports always come
 from the same database as the views.
 
@@ -344,8 +371,8 @@ slack under the SDC's uncertainty and derates.
 The models' setup and hold checks carry the block's 5% derates and leave out the clock
 uncertainty. The clock-to-output arcs and the clock tree insertion on ``clk`` are written
 without derates, so the modem must derate the model's cell delays as it derates its own
-cells. Under the derate the block's registers see the edge between 216 and 285 ps after the
-pin at SS (148 and 195 ps at FF). Release 2.1's figures (run ``views-06``):
+cells. Under the derate the block's registers see the edge between 220 and 292 ps after the
+pin at SS (147 and 199 ps at FF). Release 2.2's figures (run ``views-07``):
 
 .. list-table::
    :header-rows: 1
@@ -354,30 +381,32 @@ pin at SS (148 and 195 ps at FF). Release 2.1's figures (run ``views-06``):
      - SS
      - FF
    * - Clock tree insertion, min to max, without derates
-     - 228 to 271 ps
-     - 155 to 186 ps
+     - 232 to 278 ps
+     - 155 to 189 ps
    * - ``clk`` to ``res_tvalid``
-     - 374 ps
+     - 363 ps
      - 235 ps
    * - ``clk`` to ``re_tready``
-     - 411 ps
-     - 263 ps
+     - 395 ps
+     - 248 ps
    * - Hold at ``re_tvalid``
-     - 153 ps
-     - 120 ps
+     - 169 ps
+     - 134 ps
    * - Minimum period in the view
      - 616.9 ps
-     - 413.1 ps
+     - 390.0 ps
 
-The insertion is 88 to 134 ps below release 2.0's at SS, because the SLVT drivers and gates
-reach the registers in fewer and faster levels (plan, Clock distribution). The spread from min
+The insertion is 84 to 128 ps below release 2.0's at SS, because the SLVT drivers and gates
+reach the registers in fewer and faster levels (plan, Clock distribution), and 4 to 7 ps above
+release 2.1's. The spread from min
 to max is the block's whole register arrival under its own tree, so a modem that takes the
 model's early and late insertion as the range of the block's registers reads each port budget
-against the edge of that range, not against the mean that the budgets count from. With 2.1's
-range of 44 ps at SS (2.0: 90 ps) every budget is met on that reading at both corners. The
-least margins are the result stream's setup at SS (+19.9 ps) and the RE stream's hold at FF
-(+6.3 ps). Flat timing of the netlist and SPEF against the mean arrival meets every budget too
-(run ``views-06``), so the modem may time the ports either way, with the hold advance below.
+against the edge of that range, not against the mean that the budgets count from. With 2.2's
+range of 46 ps at SS (2.0: 90 ps) every budget is met on that reading at both corners. The
+least margins are the RE stream's hold at FF (+2.6 ps) and ``res_tready``'s and the result
+stream's setup at SS (+22.9 and +24.2 ps). Flat timing of the netlist and SPEF against the mean
+arrival meets every budget too (run ``views-07``), so the modem may time the ports either way,
+with the hold advance below.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
@@ -394,27 +423,28 @@ a register on every stream pin, and derated every cell of the top, the models in
      - Least advance of the pin, SS
      - Least advance of the pin, FF
    * - RE stream
-     - 204 ps
-     - 149 ps
+     - 202 ps
+     - 153 ps
    * - ``res_tready``
-     - 186 ps
-     - 136 ps
+     - 194 ps
+     - 141 ps
 
 The advance is how far the edge at the ``clk`` pin must come ahead of the early edge at the
 modem's registers when the data may change right at that edge, as the specification's
 minimum input delay of 0 allows. The figures assume an ideal ``clk`` edge and the data edges
 of an x1 register. A modem tree balanced to the model's insertion gives an advance of at
-least 216 ps at SS and 148 ps at FF under a 5% early derate. That covers the RE stream by 13 ps
-at SS and ``res_tready`` by 30 and 12 ps, but leaves the RE stream 1.5 ps short at FF. The
-modem must therefore hold the RE inputs at least 2 ps longer at FF than its balanced tree
+least 220 ps at SS and 147 ps at FF under a 5% early derate. That covers the RE stream by 18 ps
+at SS and ``res_tready`` by 26 and 7 ps, but leaves the RE stream 5.1 ps short at FF. The
+modem must therefore hold the RE inputs at least 6 ps longer at FF than its balanced tree
 gives, or clock the pin that much earlier. By flat timing with an ideal edge at the pin, the
-RE inputs need 135.4 ps of hold at the pins at FF and ``res_tready`` 132.1 ps, within the
+RE inputs need 143.0 ps of hold at the pins at FF and ``res_tready`` 137.0 ps, within the
 148.6 and 153.9 ps of release 1.1 (``make input_hold_report``). A modem that clocks the pin
 later than its balanced tree must add the difference as delay on each of these inputs.
 
-The models were timed against flat timing of the netlist and SPEF with the same clock edge,
-data edges and launch edge at the pins, and every input agreed within 0.1 ps in setup and
-hold at both corners, so no margin is needed for the model itself. Release 1.0 noted 7 to 15
+Release 1.1's models were timed against flat timing of the netlist and SPEF with the same
+clock edge, data edges and launch edge at the pins, and every input agreed within 0.1 ps in
+setup and hold at both corners, so no margin was needed for the model itself. That comparison
+was not repeated on later releases. Release 1.0 noted 7 to 15
 ps more input hold in the models than in flat timing. That came from the SDC's ``BUFx2``
 drivers on ``clk`` and the inputs, and from launching at the model's insertion in place of
 the reference register, and not from the models (run ``views-03``).

@@ -24,8 +24,10 @@ File               Contents
 
 The patches were written against release 1.2. ``rtl.patch`` and ``signoff.patch`` were made
 again for the 2.0 RTL and sign-off configuration with the change itself the same, and
-``model.patch`` still applies as written. All three apply to release 2.1 as they stand, and the
-sign-off patch names its base by its place in ``build/flow/final`` instead of by its release.
+``model.patch`` still applies as written. All three apply to releases 2.1 and 2.2 as they
+stand, and the sign-off patch names its base by its place in ``build/flow/final`` instead of by
+its release. ``make eco_trial`` ran on release 2.2's layout at ``b56f45d`` and on 2.1's at
+``212317e``.
 
 Running the trial
 -----------------
@@ -44,9 +46,9 @@ must be there already and is never rebuilt by it. Everything that it writes lies
 - ``signoff/`` holds sign-off's ``frozen``, ``equiv`` and ``routing`` on the result.
 
 The model is not patched, because no simulation runs. On a shared machine the thread counts
-can be held down, as in ``make eco_trial PNR_THREADS=4 SYNTH_THREADS=4``. The runs on the 2.1
-and 2.0 layouts are ``runs/eco-05-trial-2.1.rst`` and ``runs/eco-04-trial-2.0.rst``, and the
-runs on 1.2 are ``runs/eco-01-trial.rst``.
+can be held down, as in ``make eco_trial PNR_THREADS=4 SYNTH_THREADS=4``. The runs on the 2.2,
+2.1 and 2.0 layouts are ``runs/eco-06-trial-2.2.rst``, ``runs/eco-05-trial-2.1.rst`` and
+``runs/eco-04-trial-2.0.rst``, and the runs on 1.2 are ``runs/eco-01-trial.rst``.
 
 Registers
 ---------
@@ -61,7 +63,8 @@ No register is added. The eight cones read 17 signals: ``ro_start``, the sequenc
 ``ro_factor`` registers and the eight ``factor`` registers themselves. On the 1.2 layout the
 new cones mapped whole took 49 gates and the patch that the stage built took 16
 (``runs/eco-01-trial.rst``). On the 2.0 layout the patch takes 32 (``runs/eco-04-trial-2.0.rst``),
-and on the 2.1 layout 31 (``runs/eco-05-trial-2.1.rst``).
+on the 2.1 layout 31 (``runs/eco-05-trial-2.1.rst``) and on the 2.2 layout 28
+(``runs/eco-06-trial-2.2.rst``).
 
 The case
 --------
