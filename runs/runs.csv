@@ -48,3 +48,4 @@ power-04-9,a2b9434,final,7.1,0.0,10.3,,0,19185,77300
 reset-01,cefdc44,final,8.1,0.0,8.4,,0,19281,79325
 signoff-09,8b2675b,final,12.9,0.0,7.1,,0,27660,79325
 eco-06,b56f45d,eco,8.1,0.0,8.4,,0,27660,79325
+release-2.2,b56f45d,final,12.9,0.0,7.1,,0,27660,79325
